@@ -29,7 +29,7 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # RUN
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 7
 
 # SYNTHESIS
@@ -96,6 +96,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
+export ROUTE_SLEW_MARGIN = 50
+export ROUTE_CAP_MARGIN = 50
 # Antennas are repaired after global routing with a ratio margin, in place of the
 # flow's own repair without one.
 export SKIP_ANTENNA_REPAIR = 1
@@ -105,3 +107,6 @@ export ANTENNA_RATIO_MARGIN = 30
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# dre_afe is a black box with no layout, so its cell stays empty in the merged GDS.
+# The platform sets this list after the design, hence the override.
+override export GDS_ALLOW_EMPTY = dre_afe|RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -311,6 +311,64 @@ foreach pass {1 2 3} {
   update
 }
 
+# TEST CLOCK INPUTS
+# In test mode every clock mux passes clk from its second input, and the registers
+# behind it must then come out at the mean of the clk registers too, or the scan
+# chain steps between them miss hold. Each mux is switched to that input for the
+# measurement, and an early one gets delay buffers ahead of the input. Only the test
+# path changes. The divided clocks are taken out for the measurement, since a clock
+# defined at a mux output stops clk there, and the SDC read below defines them again.
+set generated {}
+foreach clock [all_clocks] {
+  if {[$clock is_generated]} {
+    lappend generated $clock
+  }
+}
+delete_generated_clock $generated
+set muxes {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_mux2_2"} {
+    dict lappend muxes [[$driver getInst] getName] $iterm
+  }
+}
+set mean [clock_mean clk]
+dict for {name registers} $muxes {
+  set mux [$block findInst $name]
+  set select [sta::find_pin [[$mux findITerm S] getName]]
+  set_case_analysis 1 $select
+  set total 0.0
+  set count 0
+  foreach iterm $registers {
+    set edge [active_edge $iterm]
+    set time [expr {$edge eq "" ? "" : [clock_arrival $iterm clk $edge]}]
+    if {$time ne ""} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "post_cts: no register behind $name sees clk in test mode"
+  }
+  set error [expr {$total / $count - $mean}]
+  set buffers 0
+  if {$error < -$tolerance} {
+    set buffers [expr {round(-$error / $step)}]
+    delay_pin [$mux findITerm A1] $buffers
+    update
+  }
+  set_case_analysis 0 $select
+  puts [format "post_cts: %s in test mode %.3f ns from the clk mean, %d delay buffers" $name \
+    [expr {$error * 1e9}] $buffers]
+}
+
 # SRAM CLOCKS
 # Each SRAM clock gate goes on the register tree where the SRAM clock pin comes out
 # early by the stated offset. A first placement measures the gate's delay to the SRAM

@@ -15,3 +15,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pre_route: $analog analog nets set dont_touch"
+
+# REPAIR MARGINS
+# Detailed routing detours around the rows of look-ahead SRAMs, and some nets came
+# out twice as long as their global route. The repair after global routing therefore
+# works to a margin on slew and capacitance.
+set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(ROUTE_CAP_MARGIN)

@@ -18,8 +18,9 @@ foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} 
 read_liberty $project/views/dre_afe_slow_1p08V_125C.lib
 
 # PARASITICS
-# A routed database is extracted, a placed one estimated. The SDC is read after, since
-# its port budgets follow the clock arrivals.
+# A routed database takes the SPEF that the flow wrote beside it, or is extracted
+# here, and a placed one is estimated. The SDC is read after, since its port budgets
+# follow the clock arrivals.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set block [ord::get_db_block]
 set routed 0
@@ -29,9 +30,16 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+set spef [file rootname $clock_odb].spef
+if {$routed && [file exists $spef]} {
+  read_spef $spef
+  set parasitics "from [file tail $spef]"
+} elseif {$routed} {
   define_process_corner -ext_model_index 0 slow
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  set spef [file join [file dirname $clock_odb] report_clocks.spef]
+  write_spef $spef
+  read_spef $spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement

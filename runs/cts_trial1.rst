@@ -165,3 +165,29 @@ placement, in sessions of one corner each:
    * - fast, with pad buffers
      - +2.73 / 0.00
      - +0.06 / 0.00
+
+Test-mode clock inputs
+----------------------
+
+The routed database of ``runs/route_trial1.rst`` missed shift-mode hold by up to
+0.13 ns at chain steps from ``u_spi`` registers into ``clk`` registers: in test
+mode the SPI clock mux passes ``clk`` from its second input, which the tree
+builder had hung on an early macro net, and the SPI registers came out 0.41 ns
+before the ``clk`` mean. The flow cannot see this, because its SDC holds the
+muxes in functional mode and times ``u_spi`` on ``spi_sclk``. The clock step now
+switches each mux to its test input for a measurement and puts delay buffers
+ahead of an early input (3 on the SPI mux). The divided clocks' registers come
+out late in test mode (0.80 and 0.97 ns), which their falling-edge flops
+tolerate, so they are only reported. In a fast-corner ``shift`` session after
+the tree (before: the step as routed, whose hold repair cannot see these paths;
+after: the step with the test-input buffers, before its hold repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - hold slack before (ns)
+     - hold slack after (ns)
+   * - ``u_spi/wr_data[1]`` ``SCD``
+     - -0.10
+     - +0.01

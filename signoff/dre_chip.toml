@@ -64,6 +64,14 @@ input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000.0
 
+# The board's 10 pF lies above the output pads' Liberty limits, though inside their
+# tables, so their outside pins are held to the tables' range.
+[[timing.macro_pin]]
+name = ["pad_spi_miso/pad", "pad_tdm_bclk/pad", "pad_tdm_fsync/pad", "pad_tdm_data/pad",
+        "pad_tdm_ovl_0/pad", "pad_tdm_ovl_1/pad", "pad_tdm_ovl_2/pad", "pad_tdm_ovl_3/pad",
+        "pad_scan_out_0/pad", "pad_scan_out_1/pad", "pad_scan_out_2/pad", "pad_scan_out_3/pad"]
+reason = "board load of 10 pF on every digital output, above the pad's own capacitance limit"
+
 [[timing.analog_port]]
 name = ["afe_inp", "afe_inn", "afe_refp", "afe_refn", "afe_vcm", "afe_avdd", "afe_avss"]
 reason = "analog inputs, references and supplies of the AFE, wired through analog pads to the macro with no digital timing"
@@ -74,3 +82,47 @@ hold = { test_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow before the power grid and after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_clocks.u_rst_sync.*"]
+modes = ["func"]
+reason = "the chip reset is released into clk through its two-flop synchronizer"
+
+# spi_sclk stands still while rst_n is low and until spi_cs_n falls after it, so the
+# SPI flops leave their reset with no clock edge near.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func"]
+reason = "asynchronous reset of the SPI slave, released while spi_sclk is stopped as the SPI protocol requires"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clocks.u_rst_sync.stage2"]
+to = ["u_core.u_spi.wr_toggle", "u_core.u_spi.rd_toggle"]
+modes = ["func"]
+reason = "the request toggles leave their reset with the synchronized chip reset, two clk cycles after rst_n rises, while spi_sclk is still stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.wr_toggle", "u_core.u_spi.rd_toggle"]
+reason = "write and read request toggles from spi_sclk into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.wr_hold_addr", "u_core.u_spi.wr_hold_data", "u_core.u_spi.rd_hold_addr"]
+reason = "held request words, taken into clk only when the synchronized toggle shows a new request; they change at most once in 7 spi_sclk periods"
+
+# The read word crosses back without a synchronizer. The protocol leaves 8 spi_sclk
+# periods (400 ns) between the request and the edge that loads word 0, and 24 for
+# each later word, while the register file answers within 40 clk cycles (296 ns).
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_regs.rd_data"]
+to = ["u_core.u_spi.shift_out", "u_core.u_spi.spi_miso"]
+modes = ["func"]
+reason = "read data held stable by the SPI protocol before the spi_sclk edge that loads it"
