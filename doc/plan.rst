@@ -341,6 +341,31 @@ variation on cells and nets, 0.22 ns of setup and 50 ps of hold uncertainty.
    * - scan shift
      - 10 ns input and output delay at 40 ns
 
+Power-virus workload
+--------------------
+
+The bench run ``workload`` is the power virus, and its activity gives the power
+for the static IR-drop sign-off. Every path gets a full-scale two-level
+modulator, 15 kHz on the high-gain paths and 18 kHz on the low-gain paths at
+-3 dBFS, so every AFE input bit toggles in at least 55% of the modulator
+samples while every CIC word stays below ``CLIP_LEVEL``. LMS runs with
+``LMS_MU`` = 18, and the two tones are independent, so the weights keep moving.
+
+Every 142 frames each channel gets a 96-sample burst of code -8 on its
+high-gain path, which opens one clip window. That is the shortest period at
+which a window has retired before the next burst is marked (L + 72 frames).
+The channels are offset by a quarter period, so a crossfade starts every 35
+or 36 frames, within every look-ahead window, and each channel adapts for
+about 66 frames between its windows. A single channel cannot start a
+crossfade in each of its own windows. ``LOOK_LEN`` = 70 is the shortest
+look-ahead that allows a 32-sample ramp (``RAMP`` = 5). The SPI port is idle
+during the segment.
+
+The run must show 12 crossfade starts with no gap longer than L, at least 380
+frames with a ramp, at least 360 frames in which a weight moves, and 55%
+input activity, or it fails. Power is averaged from the start of the
+segment (the bench prints it as ``FIGURE segment_start_ns``).
+
 Units
 -----
 

@@ -219,7 +219,10 @@ class Run:
         self.bist_start = None
         self.stats = {'frames': 0, 'nonzero_frames': 0, 'ovl_frames': 0,
                       'blend_frames': 0, 'full_blend_frames': 0, 'lms_frames': 0,
-                      'high_clip_words': 0}
+                      'high_clip_words': 0, 'crossfades': 0, 'crossfade_gap': 0}
+        self.crossfade_frames = []
+        self.blend_last = [0] * 4
+        self.blend_rising = [False] * 4
         self.actions = []
 
     # EMISSION
@@ -622,6 +625,8 @@ class Run:
         start_op = len(self.ops)
         self.emit('segment_start', arg=offset, data=frames)
         self.model.start()
+        self.blend_last = [0] * 4
+        self.blend_rising = [False] * 4
         self.state = 'running'
         self.segment = {'frame': -1, 'hold_frame': None, 'cut': None, 'weight_reads': []}
         self.now = 0
@@ -686,6 +691,15 @@ class Run:
             self.stats['blend_frames'] += any(0 < a < 32768 for a in blend)
             self.stats['full_blend_frames'] += any(a == 32768 for a in blend)
 
+            # A crossfade starts when a blend factor begins to rise, from 0 or
+            # from part of a ramp back down.
+            for c, a in enumerate(blend):
+                rising = a > self.blend_last[c]
+                if rising and not self.blend_rising[c]:
+                    self.stats['crossfades'] += 1
+                    self.crossfade_frames.append(self.stats['frames'])
+                self.blend_last[c], self.blend_rising[c] = a, rising
+
     def check_requirements(self, require, paths):
         clip = self.registers['CLIP_LEVEL']
         high_words = sum(sum(abs(y) >= clip for y in cic_words(paths[c])) for c in range(4))
@@ -701,12 +715,21 @@ class Run:
                 raise ScenarioError(f'{self.name}: {low_words} clipped low-path CIC words, {low} to {high} wanted')
 
     def finish(self):
+        # The longest stretch without a crossfade start, the whole run when there are fewer than two.
+        starts = sorted(self.crossfade_frames)
+        gaps = [later - earlier for earlier, later in zip(starts, starts[1:])]
+        self.stats['crossfade_gap'] = max(gaps) if gaps else self.stats['frames']
+
+        # A number is a least value, a pair is a range.
         require = self.scenario.get('require', {})
-        for key, least in require.items():
+        for key, wanted in require.items():
             if key not in self.stats:
                 raise ScenarioError(f'{self.name}: unknown requirement {key}')
-            if self.stats[key] < least:
-                raise ScenarioError(f'{self.name}: {key} is {self.stats[key]}, at least {least} wanted ({self.stats})')
+            low, high = wanted if isinstance(wanted, list) else (wanted, None)
+            value = self.stats[key]
+            if value < low or (high is not None and value > high):
+                span = f'at least {low}' if high is None else f'{low} to {high}'
+                raise ScenarioError(f'{self.name}: {key} is {value}, {span} wanted ({self.stats})')
         self.emit('end')
 
 

@@ -76,6 +76,12 @@ reason = "board load of 10 pF on every digital output, above the pad's own capac
 name = ["afe_inp", "afe_inn", "afe_refp", "afe_refn", "afe_vcm", "afe_avdd", "afe_avss"]
 reason = "analog inputs, references and supplies of the AFE, wired through analog pads to the macro with no digital timing"
 
+# POWER
+# The workload run is the power virus. Its power is averaged from the first segment on,
+# after reset and register set-up.
+[power]
+from_ns = "segment_start_ns"
+
 # SCAN
 [[inserted]]
 hold = { test_mode = 0, scan_en = 0 }

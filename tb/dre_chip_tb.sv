@@ -223,6 +223,7 @@ end
 // SEGMENT STATE
 logic segment_active = 1'b0;
 longint segment_base = 0;         // physical frame of model frame 0
+logic segment_figure_done = 1'b0;  // power is averaged from the first segment on
 longint segment_base_cycle = 0;
 int segment_offset = 0;
 int segment_frames = 0;
@@ -610,6 +611,10 @@ task automatic start_segment(input int offset, input int frames);
   segment_checked = 0;
   segment_active = 1'b1;
   $display("[%0.1f ns] segment of %0d frames from frame %0d", $realtime, frames, segment_base);
+  if (!segment_figure_done) begin
+    $display("FIGURE segment_start_ns %0d", longint'($realtime));
+    segment_figure_done = 1'b1;
+  end
 endtask
 
 task automatic end_segment();
