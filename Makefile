@@ -2,12 +2,19 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/dre_chip.toml
 
-.PHONY: all test model-test function ci-flow signoff early clean
+.PHONY: all test model-test function ci-flow early clean
 
-all: place
+# The whole chip: the flow and its ECO to the routed GDS, then the finished GDS and the
+# hand-off views.
+all:
+	$(MAKE) eco
+	$(MAKE) gds views
 
 include tb/tb.mk
 include flow/flow.mk
+include flow/gds.mk
+include flow/signoff.mk
+include flow/handoff.mk
 
 # TESTS
 test: model-test function xcheck
@@ -29,9 +36,6 @@ ci-flow: place
 # SIGN-OFF
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early
-
-signoff:
-	$(SIGNOFF) run $(CONFIG)
 
 clean:
 	rm -rf build/orfs build/tb build/signoff

@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 set clk_period 7.398
 set mod_mux_pin u_core/u_clocks/u_mod_mux/mux/X
 set bclk_mux_pin u_core/u_clocks/u_bclk_mux/mux/X
@@ -60,12 +58,12 @@ set_false_path -hold -from [get_ports rst_n]
 
 # SPI PORT
 # The master launches MOSI and CS_N on the falling edge of spi_sclk. MISO is
-# launched on the rising edge one period before the master samples it.
-set spi_outside [at_mean_arrival spi_sclk]
-set_input_delay {*}$spi_outside -clock_fall -max 20.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}$spi_outside -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]
-set_output_delay {*}$spi_outside -max 24.0 [get_ports spi_miso]
-set_output_delay {*}$spi_outside -min 0.0 [get_ports spi_miso]
+# launched on the rising edge one period before the master samples it. The
+# budgets count from the spi_sclk pin edge, as the master sees it.
+set_input_delay -clock spi_sclk -clock_fall -max 20.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+set_output_delay -clock spi_sclk -max 24.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # SPI CROSSINGS
 # spi_sclk and clk are asynchronous. Every crossing is a synchronizer or held

@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 set clk_period 40.0
 
 # MODE
@@ -37,16 +35,16 @@ set_timing_derate -early 0.90 -cell_delay [get_cells u_afe]
 set_timing_derate -late 1.10 -cell_delay [get_cells u_afe]
 
 # SCAN PORTS
-set scan_outside [at_mean_arrival clk]
-set_input_delay {*}$scan_outside -max 10.0 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$scan_outside -min 0.0 [get_ports {scan_in[*] scan_en}]
-set_output_delay {*}$scan_outside -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[*]}]
+# The tester times every pin against the clk pin edge.
+set_input_delay -clock clk -max 10.0 [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*] scan_en}]
+set_output_delay -clock clk -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
 # The tester drives and strobes the functional pins on clk during capture, and
 # rst_n drives the asynchronous resets directly in test mode.
-set_input_delay {*}$scan_outside -max 10.0 [get_ports {rst_n spi_cs_n spi_mosi}]
-set_input_delay {*}$scan_outside -min 0.0 [get_ports {rst_n spi_cs_n spi_mosi}]
-set_output_delay {*}$scan_outside -max 10.0 [get_ports {spi_miso tdm_bclk tdm_fsync tdm_data tdm_ovl[*]}]
-set_output_delay {*}$scan_outside -min 0.0 [get_ports {spi_miso tdm_bclk tdm_fsync tdm_data tdm_ovl[*]}]
+set_input_delay -clock clk -max 10.0 [get_ports {rst_n spi_cs_n spi_mosi}]
+set_input_delay -clock clk -min 0.0 [get_ports {rst_n spi_cs_n spi_mosi}]
+set_output_delay -clock clk -max 10.0 [get_ports {spi_miso tdm_bclk tdm_fsync tdm_data tdm_ovl[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {spi_miso tdm_bclk tdm_fsync tdm_data tdm_ovl[*]}]

@@ -108,14 +108,16 @@ First round
        the CIC in half a ``clk`` period, about 0.4 ns short.
      - high
      - Dividers on the rising edge, a full period with no exception.
-     - placed timing of that path at the slow corner (runs/)
+     - signoff ``slack`` item ``setup/func/slow_1p08V_125C`` on the routed
+       chip (``runs/signoff.rst``)
    * - DR-12
      - Between hist columns 260 um apart the lanes and five BIST engines
        need about 81% local density.
      - medium
      - Hist columns against the arm's long edges, a 522 um channel, ``coef``
        under it.
-     - placed density and congestion map of the trial placement (runs/)
+     - global routing without overflow and detailed routing with no
+       violation (``runs/route_trial1.rst``, ``runs/signoff.rst``)
    * - DR-13
      - Two 256x48 macros make a 1,233 um row, and a 2,460 um die leaves 10 um
        for a 16.5 um ring.
@@ -129,24 +131,28 @@ First round
      - medium
      - TopMetal1 straps with stacked vias over the hist macros, Metal5 only
        over ``coef`` and ``look``.
-     - the flow's supply check and signoff's grid check
+     - the flow's supply check and signoff's ``grid`` and ``macros`` checks
+       (``runs/signoff.rst``)
    * - DR-15
      - SRAM input hold at the slow corner is up to 1.0 ns against about
        0.45 ns of clock-to-output, so about 900 inputs are short.
      - medium
      - SRAM clock pins early by a stated offset, delay cells for the rest.
-     - hold at both corners in the trial timing and at sign-off
+     - signoff ``slack`` hold items at both corners, and the SRAM clock
+       offsets of ``flow/report_clocks.tcl`` (``runs/signoff.rst``)
    * - DR-16
      - The 256x48 macro's clock-to-output is 5.32 ns, not 5.19 ns.
      - low
      - Budget corrected.
-     - the look-ahead SRAM read path in the trial timing
+     - signoff ``slack`` item ``setup/func/slow_1p08V_125C``, which times
+       the look-ahead read path with the 5.32 ns view (``runs/signoff.rst``)
    * - DR-17
      - 10 pF exceeds the output pads' Liberty limit.
      - low
      - The pads' outside pins are listed as macro pins, held to their tables'
        range.
-     - signoff's electrical check
+     - signoff ``electrical`` with the twelve pad pins under
+       ``[[timing.macro_pin]]`` (``runs/signoff.rst``)
    * - DR-18
      - The rising-edge MISO launch gives the master about 2 ns of hold at the
        fast corner.

@@ -326,6 +326,13 @@ west and north sides. ``flow/pdn.tcl`` builds the grid with pdngen, and
   at y = 1,400 on the east side, where the strips meet the core edges, so no
   core supply metal runs between ``dre_afe`` and its pads and no digital
   current loop encircles the analog block.
+* The AFE's digital interface runs on the core supply through its ``dvdd``
+  and ``dvss`` pins at its south-west corner. ``flow/pdn_post.tcl`` runs the
+  south side of each ring on in TopMetal2 to below its pin (VDD to
+  x = 1,316, VSS to x = 1,296), and a 12 um TopMetal1 stub with a via array
+  rises into the pin. These are stubs that end on the pins, so they close no
+  loop around the block, and the floorplan check leaves that corner (up to
+  40 um east of the AFE's west edge, below its south edge) out of the keep-out.
 * Metal1 rails follow the rows.
 * TopMetal1 straps run north-south and TopMetal2 straps east-west over the
   whole L. They stop at the strips, and none crosses a strip or the AFE.
@@ -436,8 +443,11 @@ with it.
 The macro is 1,000 um square, CLASS BLOCK, with obstructions over its body on
 Metal1 to Metal5, TopMetal1 and TopMetal2. On a pin layer the obstruction
 stops 3 um short of the pin edge, and covers that strip too except within
-1 um of each pin. It has no supply pin, since
-its supplies come from its own pads as analog pins.
+1 um of each pin. Its analog supplies come from
+its own pads as analog pins. The digital interface has ``dvdd`` and ``dvss``
+on TopMetal1 at the south edge (x = 24 to 36 and 4 to 16, 2 um deep), and the
+TopMetal1 and TopMetal2 obstructions keep 5 um clear of the 40 um at that
+corner, where the feeds come in.
 
 .. list-table::
    :header-rows: 1
@@ -498,6 +508,143 @@ The timing is the same at the three corners.
 The timer merges arcs between one pair of pins unless their ``sdf_cond``
 differs, so the late and early arcs carry the labels ``late`` and ``early``.
 Setup checks then see 3.3 ns and hold checks 0 ns.
+
+Finished GDS
+------------
+
+The flow's ``6_final.gds`` is not the layout we release. ``make gds`` reads it
+and writes ``build/gds/dre_chip.gds``. The AFE abstract goes into the empty
+``dre_afe`` cell, and the seal ring and fill go into ``dre_chip`` itself, so the
+cells and their places stay those of the database. ``make gds`` takes about
+three minutes on two threads.
+
+AFE abstract
+~~~~~~~~~~~~
+
+``dre_afe`` has no layout yet. ``views/make_afe_gds.py`` (``make afe_gds``)
+writes an abstract from ``views/dre_afe.lef`` into ``build/views/dre_afe.gds``,
+and a subcircuit with the LEF's pins and no devices into
+``build/views/dre_afe.cdl`` for LVS. Neither file is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - GDS layer
+   * - outline
+     - prBoundary.boundary (189/4)
+   * - pins
+     - drawing (0) and pin (2) of the pin's metal, name on text (25)
+   * - obstructions
+     - purpose 4 of each metal, the kit's LEFOBS purpose
+   * - fill
+     - filler (22) on Activ, GatPoly and Metal1 to TopMetal2
+
+Pins are drawn on the drawing purpose as well, because the deck wants drawn
+metal under every pin shape (Pin.f). No deck and no extractor reads purpose 4,
+so the obstructions add no metal that the top's wires could short to. Fill
+stays 6 um inside the outline, and on each layer it keeps 1 um (5 um on the
+top metals) from the pins and from every gap in the obstructions, where the
+top brings its own wires and the supply feeds to ``dvdd`` and ``dvss``. The
+AFE is 14% of the die, so its fill is dense on purpose: Activ 53.6%, GatPoly
+29.1%, Metal1 to Metal5 64.1% and the top metals 49.0% of the block.
+
+Seal ring
+~~~~~~~~~
+
+``flow/gds_finish.py`` runs the kit's ``sealring.py`` for the full die
+(``klayout -n sg13g2 -zz`` with ``PDK`` and ``KLAYOUT_PATH`` set) and copies
+its shapes flat into ``dre_chip``. Its EdgeSeal.boundary is the die, and it is
+the area the density deck measures against. The ring's Passiv starts 25 um
+inside the die edge and its corner steps end at 53.2 um, within the 70 um kept
+free for it.
+
+Fill
+~~~~
+
+Fill is drawn on the filler purpose, in tiles placed with KLayout's
+``fill_region``. Every layer leaves out the outer 70 um of the die, and the pad
+cells, bond pads, SRAMs and the AFE with 5 um around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - tiles (um)
+     - space to existing shapes
+   * - Metal1 to Metal5
+     - 4 x 4, 2 x 2, 1 x 4 strips along the routing direction, 1 x 1
+     - 0.5 um on the same layer
+   * - TopMetal1, TopMetal2
+     - 10 x 10, 5 x 5
+     - 5 um on the same layer
+   * - Activ and GatPoly
+     - rows of 4.5 um Activ squares and 2.2 um GatPoly strips, 0.3 um apart
+     - 2 um from every cell outline
+
+Metal tiles go in passes from large to small, since routed areas leave little
+room for large tiles. On Metal1 the second pass puts 4 x 2 um tiles between
+the rails of each row, which fills the filler cells. Each piece of free area
+gets its own tile grid, and two tiles of different grids closer than the
+filler space (0.42 um, 3 um on the top metals) are both dropped. Metal fill may
+lie over standard cells. Activ and GatPoly fill never does, so no device layer
+lies over a cell, and the GatPoly strips never cross Activ, so no gate is
+drawn.
+
+Density
+~~~~~~~
+
+``make gds_density`` runs the kit's density deck on the finished GDS and fails
+on any marker. On the first routed design (run ``signoff_pass1``) it gave, in
+percent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - flow GDS
+     - finished
+     - limits
+   * - Activ
+     - 26.30
+     - 38.26
+     - 35 to 55
+   * - GatPoly
+     - 9.92
+     - 16.09
+     - 15 min.
+   * - Metal1
+     - 23.22
+     - 44.89
+     - 35 to 60
+   * - Metal2
+     - 12.17
+     - 36.20
+     - 35 to 60
+   * - Metal3
+     - 28.68
+     - 51.69
+     - 35 to 60
+   * - Metal4
+     - 27.89
+     - 54.43
+     - 35 to 60
+   * - Metal5
+     - 25.16
+     - 52.71
+     - 35 to 60
+   * - TopMetal1
+     - 31.25
+     - 49.40
+     - 25 to 70
+   * - TopMetal2
+     - 25.59
+     - 42.82
+     - 25 to 70
+
+The flow GDS alone fails 13 density rules, which is how we saw the check
+fail. Metal2 and GatPoly have the least margin, so density is checked again
+on every new route. The fill is not in the extracted parasitics.
 
 Flow set-up
 -----------

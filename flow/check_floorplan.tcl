@@ -125,6 +125,9 @@ proc run_checks {} {
   report [expr {[llength $intruders] == 0}] keepout_cells \
     "[llength $intruders] cells on dre_afe or its strips [lrange $intruders 0 4]"
 
+  # The feeds of dre_afe's own supply pins enter below its south-west corner and end
+  # on the pins, so that corner is no part of the zone.
+  set feed [list [expr {[$afe xMin] - 80 * $dbu}] $pad_south [expr {[$afe xMin] + 40 * $dbu}] [expr {[$afe yMin] + 5 * $dbu}]]
   set shapes {}
   foreach net [$block getNets] {
     if {[lsearch {POWER GROUND} [$net getSigType]] < 0} {
@@ -132,6 +135,10 @@ proc run_checks {} {
     }
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
+        if {[$sbox xMin] >= [lindex $feed 0] && [$sbox yMin] >= [lindex $feed 1]
+            && [$sbox xMax] <= [lindex $feed 2] && [$sbox yMax] <= [lindex $feed 3]} {
+          continue
+        }
         if {[overlaps [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] {*}$zone]} {
           if {[$sbox isVia]} {
             set layer via
@@ -326,11 +333,18 @@ proc run_checks {} {
   }
   # Chains may differ by one flop, since the flop count need not divide by four.
   set ok [expr {[lsearch -exact $lengths none] < 0 && [lsearch -exact $lengths broken] < 0}]
+  # Every scan flop must sit on a chain.
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
   if {$ok} {
     set sorted [lsort -integer $lengths]
-    set ok [expr {[lindex $sorted end] - [lindex $sorted 0] <= 1}]
+    set ok [expr {[lindex $sorted end] - [lindex $sorted 0] <= 1 && [tcl::mathop::+ {*}$lengths] == $scan_flops}]
   }
-  report $ok scan_chains "lengths [join $lengths {, }] for scan_in\[0\] to scan_in\[3\]"
+  report $ok scan_chains "lengths [join $lengths {, }] for scan_in\[0\] to scan_in\[3\], $scan_flops scan flops"
 }
 
 proc wire_layers {net} {

@@ -58,7 +58,7 @@ odb::dbBlockage_create $block [expr {round($keepout_x * $dbu)}] [$core yMin] [$c
 # and they stay on them only where dre_afe moves by whole tracks. Stop on any other die side.
 foreach iterm [$afe getITerms] {
   set box [$iterm getBBox]
-  if {[$box dx] == [$box dy]} {
+  if {[$box dx] == [$box dy] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
     continue
   }
   set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]

@@ -17,7 +17,8 @@ L_UTIL_TARGET ?= 53
 L_UTIL_TOLERANCE ?= 10
 # Each fault as name:item, the item that the check must report failed. The chain fault
 # needs a database with scan chains.
-FLOORPLAN_FAULTS ?= cell_in_strip:keepout_cells grid_in_strip:keepout_grid afe_moved:keepout_shape \
+FLOORPLAN_FAULTS ?= cell_in_strip:keepout_cells grid_in_strip:keepout_grid strap_to_pads:keepout_grid \
+                    afe_moved:keepout_shape \
                     sram_flipped:sram_side/hist0 wire_on_topmetal:routing_above_metal5 short_chain:scan_chains
 FAULT_DIR = $(abspath $(ORFS_WORK))/floorplan_faults
 CHECK_FLOORPLAN = L_UTIL_TARGET=$(L_UTIL_TARGET) L_UTIL_TOLERANCE=$(L_UTIL_TOLERANCE) \
@@ -108,3 +109,33 @@ final:
 
 report_clocks:
 	CLOCK_ODB=$(CLOCK_ODB) openroad -no_init -exit -threads 4 $(FLOW_MK_DIR)/report_clocks.tcl
+
+# ECO ON THE ROUTED DATABASE
+# The routed database is repaired in two sessions of one corner each: at the slow corner
+# in functional mode (slew and capacitance, setup, hold), then at the fast corner in
+# shift mode (hold). Each routes the changed nets again. The result is the eco variant's
+# 5_route.odb, which the flow finishes to 6_final and its GDS.
+ECO_VARIANT = eco
+ECO_RESULTS = $(abspath $(ORFS_WORK))/results/ihp-sg13g2/dre_chip/$(ECO_VARIANT)
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.05
+ECO_SLEW_MARGIN ?= 20
+ECO_CAP_MARGIN ?= 20
+ECO_RUN = $(MAKE) -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk \
+          WORK_HOME=$(abspath $(ORFS_WORK)) FLOW_VARIANT=$(ECO_VARIANT) \
+          ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+          ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl
+
+.PHONY: eco
+
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	cp $(ORFS_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(PROJECT_DIR)/constraints/shift.sdc $(ECO_RESULTS)/eco_shift.sdc
+	$(ECO_RUN) CORNERS=slow ECO_IN=5_eco_in ECO_OUT=5_eco_slow ECO_SDC=5_route.sdc \
+	  ECO_STEPS="design setup hold" RUN_LOG_NAME_STEM=5_4_eco_slow run
+	$(ECO_RUN) CORNERS=fast ECO_IN=5_eco_slow ECO_OUT=5_route ECO_SDC=eco_shift.sdc \
+	  ECO_STEPS="hold" RUN_LOG_NAME_STEM=5_5_eco_fast run
+	$(ECO_RUN) do-finish do-gds

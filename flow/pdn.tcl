@@ -6,6 +6,8 @@ add_global_connection -net {VDD} -pin_pattern {^VDDARRAY!$}
 add_global_connection -net {VSS} -pin_pattern {^VSS!$}
 add_global_connection -net {VDD} -pin_pattern {^vdd$}
 add_global_connection -net {VSS} -pin_pattern {^vss$}
+add_global_connection -net {VDD} -inst_pattern {^u_afe$} -pin_pattern {^dvdd$} -power
+add_global_connection -net {VSS} -inst_pattern {^u_afe$} -pin_pattern {^dvss$} -ground
 add_global_connection -net {IOVDD} -pin_pattern {^iovdd$} -power
 add_global_connection -net {IOVSS} -pin_pattern {^iovss$} -ground
 global_connect

@@ -456,6 +456,37 @@ foreach inst [$block getInsts] {
 }
 puts "post_cts: $::pad_buffers input pads buffered"
 
+# TEST INPUT DELAYS
+# In shift mode the tester drives rst_n, scan_en and spi_mosi from the clk pin edge
+# with no hold margin, and the registers see clk up to 2.7 ns later. The flow times
+# these inputs only in functional mode, so each gets a fixed chain of delay cells right
+# behind its pad, sized from the routed shift-mode hold misses (runs/signoff_pass1.rst).
+set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+foreach {port count} {rst_n 5 scan_en 3 spi_mosi 4} {
+  set pad_pin [[$block findInst pad_$port] findITerm p2c]
+  set net [$pad_pin getNet]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $pad_pin]
+  lassign [$pad_pin getAvgXY] found x y
+  for {set index 1} {$index <= $count} {incr index} {
+    set cell [odb::dbInst_create $block $delay_cell testdly_${port}_$index]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block testdly_${port}_${index}_net]
+    [$cell findITerm X] connect $net
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  # Supply pins first, since a dont-touch cell takes no new connection.
+  global_connect
+  for {set index 1} {$index <= $count} {incr index} {
+    [$block findInst testdly_${port}_$index] setDoNotTouch 1
+  }
+  puts "post_cts: $port delayed by $count cells"
+}
+
 # TIMING REPAIR
 detailed_placement
 estimate_parasitics -placement

@@ -3,8 +3,13 @@ proc scan_swap_flops {} {
   set block [ord::get_db_block]
 
   # FLOPS TO SWAP
+  # The clock dividers stay plain flops. Their clock pins come early on the tree, and a
+  # scan enable would make them test-port registers far from the clk mean.
   set flops {}
   foreach inst [$block getInsts] {
+    if {[regexp {u_clocks/(mod|bclk)_divider} [$inst getName]]} {
+      continue
+    }
     if {[regexp {^sg13g2_dfrbpq?_[0-9]+$} [[$inst getMaster] getName]]} {
       lappend flops $inst
     }

@@ -65,11 +65,14 @@ always @(posedge clk or negedge rst_sync_n) begin
 end
 
 // DIVIDERS
+// The dividers sit early on the clk tree and stay out of the scan chains. They
+// leave reset with the synchronizer in test mode too, so no test port reaches
+// them and the tester sees no register that far from the clk mean.
 reg mod_divider;   // high for mod_phase 0 to 10
 reg bclk_divider;  // high for bit_phase 0 to 4
 
-always @(posedge clk or negedge rst_sync_n) begin
-  if (!rst_sync_n) begin
+always @(posedge clk or negedge rst_released_n) begin
+  if (!rst_released_n) begin
     mod_divider <= 1'b1;
     bclk_divider <= 1'b1;
   end else begin

@@ -31,3 +31,30 @@ Runs
      - not routed
      - not routed
      - 754,088 um2 cells, L 49.4%
+   * - ``cts_trial1`` (``cts_trial1.rst``)
+     - ``1f26421``
+     - clock tree, estimated parasitics
+     - see record
+     - see record
+     - see record
+     - not routed
+     - not routed
+     - clk skew 0.482 ns, insertion 3.256 ns (trial E)
+   * - ``route_trial1`` (``route_trial1.rst``)
+     - ``1f26421`` and the margins of ``f95999b``
+     - detailed routing
+     - -0.60 func slow before the repair margins
+     - -1.05
+     - -0.13 shift slow, before the test-clock buffers
+     - 0
+     - 0 router violations
+     - 2,310,001 um signal wire
+   * - ``signoff_pass1`` (``signoff_pass1.rst``)
+     - ``9554b00``
+     - routed, sign-off without the decks
+     - +0.077 (all modes and corners)
+     - 0.000
+     - +0.020
+     - 0
+     - 0 router violations
+     - 856,620 um2 cells, 50.7 mW

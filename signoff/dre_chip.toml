@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/dre_chip/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/dre_chip/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/dre_chip/base/6_final.gds"
+odb = "build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb"
+gds = "build/gds/dre_chip.gds"
 
 # CORNERS
 # The pad ring's Liberty joins each corner of the kit's cells.
@@ -34,6 +34,8 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "dre_afe"
 lef = "views/dre_afe.lef"
+gds = "build/views/dre_afe.gds"
+netlist = "build/views/dre_afe.cdl"
 lib = { slow = "views/dre_afe_slow_1p08V_125C.lib", typical = "views/dre_afe_typ_1p20V_25C.lib", fast = "views/dre_afe_fast_1p32V_m40C.lib" }
 model = ["tb/dre_afe_model.v"]
 

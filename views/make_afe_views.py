@@ -39,6 +39,17 @@ SOUTH_ANALOG = ["avdd[0]", "avss[0]", "inp[0]", "inn[0]", "vcm[0]",
 EAST_ANALOG = ["avdd[2]", "inp[2]", "inn[2]", "refp[1]", "refn[1]",
                "vcm[1]", "inp[3]", "inn[3]", "avss[1]", "avdd[1]"]
 
+# DIGITAL SUPPLY PINS
+# The digital interface of the AFE runs on the core supply. Its pins sit at the
+# south-west corner, where the core ring's south side ends, away from the strips.
+SUPPLY_PIN_LAYER = "TopMetal1"
+SUPPLY_PINS = [("dvss", "GROUND", 4.0, 16.0), ("dvdd", "POWER", 24.0, 36.0)]
+SUPPLY_PIN_DEPTH = 2.0
+# The top metals keep clear of the corner where the feeds come in from the south.
+SUPPLY_ENTRY_LAYERS = ["TopMetal1", "TopMetal2"]
+SUPPLY_ENTRY_WIDTH = 40.0
+SUPPLY_ENTRY_DEPTH = 5.0
+
 # OBSTRUCTIONS
 OBS_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 EDGE_STRIP = 3.0
@@ -119,6 +130,10 @@ def analog_pins():
     return pins
 
 
+def supply_pins():
+    return [(name, SUPPLY_PIN_LAYER, (x1, 0.0, x2, SUPPLY_PIN_DEPTH)) for name, _, x1, x2 in SUPPLY_PINS]
+
+
 def direction(name):
     base = name.split("[")[0]
     if base in ("mclk", "enable", "reset"):
@@ -172,8 +187,23 @@ def obstructions(pins):
             rects += [(low, 0.0, high, y1) for low, high in edge_gaps(south, 0.0, WIDTH)]
         if north:
             rects += [(low, y2, high, HEIGHT) for low, high in edge_gaps(north, 0.0, WIDTH)]
+        if layer in SUPPLY_ENTRY_LAYERS:
+            rects = supply_entry(rects)
         shapes[layer] = rects
     return shapes
+
+
+def supply_entry(rects):
+    trimmed = []
+    for x1, y1, x2, y2 in rects:
+        if x1 >= SUPPLY_ENTRY_WIDTH or y1 >= SUPPLY_ENTRY_DEPTH:
+            trimmed.append((x1, y1, x2, y2))
+            continue
+        if x2 > SUPPLY_ENTRY_WIDTH:
+            trimmed.append((SUPPLY_ENTRY_WIDTH, y1, x2, y2))
+        if y2 > SUPPLY_ENTRY_DEPTH:
+            trimmed.append((x1, SUPPLY_ENTRY_DEPTH, min(x2, SUPPLY_ENTRY_WIDTH), y2))
+    return trimmed
 
 
 def write_lef(pins, path):
@@ -190,9 +220,12 @@ def write_lef(pins, path):
         f"  SIZE {fmt(WIDTH)} BY {fmt(HEIGHT)} ;",
         "  SYMMETRY X Y R90 ;",
     ]
+    supply_use = {name: use for name, use, _, _ in SUPPLY_PINS}
     for name, layer, rect in pins:
         pin_direction = direction(name)
-        if name == "mclk":
+        if name in supply_use:
+            use = supply_use[name]
+        elif name == "mclk":
             use = "CLOCK"
         elif pin_direction == "INOUT":
             use = "ANALOG"
@@ -384,7 +417,7 @@ def write_liberty(corner, voltage, temperature, path):
 
 
 def main():
-    pins = west_pins() + north_pins() + analog_pins()
+    pins = west_pins() + north_pins() + analog_pins() + supply_pins()
     write_lef(pins, os.path.join(HERE, "dre_afe.lef"))
     for corner, voltage, temperature in CORNERS:
         write_liberty(corner, voltage, temperature, os.path.join(HERE, f"dre_afe_{corner}.lib"))

@@ -27,6 +27,15 @@ switch $::env(FAULT) {
     odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x $y [expr {$x + 4 * $dbu}] [expr {$y + 36 * $dbu}] STRIPE
     puts "fault: VDD TopMetal1 strap at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
   }
+  strap_to_pads {
+    # A VSS strap on TopMetal1 runs from the south pads up to dre_afe, 300 um east of
+    # the corner where its own supply feeds enter.
+    set x [expr {[$afe xMin] + 300 * $dbu}]
+    set y [expr {[$afe yMin] - 30 * $dbu}]
+    set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x $y [expr {$x + 4 * $dbu}] [$afe yMin] STRIPE
+    puts "fault: VSS TopMetal1 strap at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+  }
   afe_moved {
     # dre_afe moves 40 um west, into its own west strip.
     set inst [$block findInst u_afe]

@@ -1,0 +1,130 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_IN).odb $::env(ECO_SDC)
+set block [ord::get_db_block]
+set corner [lindex $::env(CORNERS) 0]
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# PARASITICS
+# One corner a session, since with both loaded a divided clock takes the slow latency
+# up to its divider at the fast corner too. Capacitance is scaled by 1.12 at the slow
+# corner and 0.88 at the fast one, as sign-off extracts it. Extraction runs in a session
+# of its own, because it drops the router's patches from the database it works on.
+proc extract {odb corner rules} {
+  set spef $::env(RESULTS_DIR)/[file rootname [file tail $odb]]_$corner.spef
+  set ::env(EXTRACT_ODB) $odb
+  set ::env(EXTRACT_RULES) $rules
+  set ::env(EXTRACT_SCALE) [dict get {slow 1.12 fast 0.88} $corner]
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -exit -threads $::env(NUM_CORES) [file join [file dirname $::env(RUN_SCRIPT)] eco_extract.tcl] \
+    > $spef.log 2>@1
+  read_spef $spef
+}
+
+proc summary {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+extract $::env(RESULTS_DIR)/$::env(ECO_IN).odb $corner $rules
+summary "before, $corner corner, $::env(ECO_SDC)"
+
+# SNAPSHOT
+# A net is routed again when a pin of it was added, removed or moved.
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+set before [net_pins $block]
+
+# REPAIR
+# Hold repair may add delay behind the test input chains, but never on a net that an
+# input pad drives, where buffer insertion fails.
+set pad_nets {}
+foreach inst [$block getInsts] {
+  if {[string match testdly_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+  if {[[$inst getMaster] getName] eq "sg13g2_IOPadIn"} {
+    set net [[$inst findITerm p2c] getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      $net setDoNotTouch 1
+      lappend pad_nets $net
+    }
+  }
+}
+remove_fillers
+global_route -start_incremental
+foreach step $::env(ECO_STEPS) {
+  switch $step {
+    design {
+      repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    }
+    setup {
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+    }
+    hold {
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    }
+    default {
+      error "eco: unknown step $step"
+    }
+  }
+}
+detailed_placement
+check_placement -verbose
+global_connect
+foreach net $pad_nets {
+  $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {[string match testdly_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+set after [net_pins $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+# ROUTING
+# Nothing is routed again when the repair changed nothing.
+if {$rerouted > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt \
+    -droute_end_iter 64 -or_seed $::env(OR_SEED) -verbose 1
+  repair_antennas -iterations $::env(ANTENNA_REPAIR_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  if {[check_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt \
+      -droute_end_iter 64 -or_seed $::env(OR_SEED) -verbose 1
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUT)_antennas.log
+
+# RESULT
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+extract $::env(RESULTS_DIR)/$::env(ECO_OUT).odb $corner $rules
+summary "after, $corner corner, $::env(ECO_SDC)"
