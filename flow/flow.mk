@@ -111,13 +111,16 @@ report_clocks:
 	CLOCK_ODB=$(CLOCK_ODB) openroad -no_init -exit -threads 4 $(FLOW_MK_DIR)/report_clocks.tcl
 
 # ECO ON THE ROUTED DATABASE
-# The routed database is repaired in two sessions of one corner each: at the slow corner
-# in functional mode (slew and capacitance, setup, hold), then at the fast corner in
-# shift mode (hold). Each routes the changed nets again. The result is the eco variant's
+# The routed database is repaired in sessions of one corner each: at the slow corner in
+# functional mode (slew and capacitance, setup, hold), at the fast corner in shift mode
+# (hold), and at the slow corner again for the setup that routing took back, with a
+# wider margin. Each routes the changed nets again. A last step slots wide supply
+# straps and clears fillers beside the macros. The result is the eco variant's
 # 5_route.odb, which the flow finishes to 6_final and its GDS.
 ECO_VARIANT = eco
 ECO_RESULTS = $(abspath $(ORFS_WORK))/results/ihp-sg13g2/dre_chip/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 0.05
+ECO_LAST_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 20
 ECO_CAP_MARGIN ?= 20
@@ -136,6 +139,9 @@ eco: final
 	cp $(PROJECT_DIR)/constraints/shift.sdc $(ECO_RESULTS)/eco_shift.sdc
 	$(ECO_RUN) CORNERS=slow ECO_IN=5_eco_in ECO_OUT=5_eco_slow ECO_SDC=5_route.sdc \
 	  ECO_STEPS="design setup hold" RUN_LOG_NAME_STEM=5_4_eco_slow run
-	$(ECO_RUN) CORNERS=fast ECO_IN=5_eco_slow ECO_OUT=5_route ECO_SDC=eco_shift.sdc \
+	$(ECO_RUN) CORNERS=fast ECO_IN=5_eco_slow ECO_OUT=5_eco_fast ECO_SDC=eco_shift.sdc \
 	  ECO_STEPS="hold" RUN_LOG_NAME_STEM=5_5_eco_fast run
+	$(ECO_RUN) CORNERS=slow ECO_IN=5_eco_fast ECO_OUT=5_route ECO_SDC=5_route.sdc \
+	  ECO_STEPS="setup" ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) RUN_LOG_NAME_STEM=5_6_eco_setup run
+	$(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco_layout.tcl RUN_LOG_NAME_STEM=5_7_eco_layout run
 	$(ECO_RUN) do-finish do-gds
