@@ -383,6 +383,12 @@ VDD), so one VDD strap crosses each band whichever way the macro faces.
   would only run along. The straps are vertical TopMetal1 with stacked vias
   down to Metal4, and the core's TopMetal2 straps join them.
 
+Where a row's via stack up to a core TopMetal1 strap lands on the TopVia1
+array of an SRAM's Metal5 strap, the two arrays overlap and their cuts break
+the TopVia1 size and spacing rules. ``flow/pdn_post.tcl`` removes the smaller
+array of each such pair (four on VDD next to the look-ahead SRAMs), and the
+larger one carries both connections.
+
 The flow's supply check (``check_power_grid`` on VDD and VSS) runs at the end
 of the power grid step and stops the flow on any unconnected shape.
 
@@ -645,6 +651,28 @@ percent:
 The flow GDS alone fails 13 density rules, which is how we saw the check
 fail. Metal2 and GatPoly have the least margin, so density is checked again
 on every new route. The fill is not in the extracted parasitics.
+
+ECO stage
+---------
+
+``make eco`` takes the routed database into the flow variant ``eco`` and
+repairs it in sessions of one corner each, because with both corners loaded a
+divided clock takes the slow latency up to its divider at the fast corner too.
+Each session extracts the database in an OpenROAD session of its own (the
+extraction drops the router's patches from the database it works on) with
+sign-off's capacitance scaling, repairs, and routes the changed nets again.
+
+#. Slow corner, functional SDC: slew and capacitance, setup, hold.
+#. Fast corner, ``shift.sdc``: hold. Nets driven by input pads are held
+   dont-touch, since buffers cannot go there.
+#. Slow corner, functional SDC: setup again with a 0.15 ns margin, because
+   the reroutes of the hold session move LMS nets.
+
+``flow/eco_layout.tcl`` then cuts the 65 um TopMetal2 straps of the north
+VDD pads into 20 um strips with 2.5 um slits (TopMetal2 wider than 30 um needs
+slits), and removes fillers within 3 um of a macro, whose N-well would leave
+too little P-well next to the SRAM's own (NW.b1). The flow finishes the result
+to ``6_final`` and streams it. Figures are in ``runs/signoff.rst``.
 
 Flow set-up
 -----------

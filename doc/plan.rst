@@ -294,7 +294,10 @@ one ``clk`` period.
 
 In test mode (``test_mode`` = 1) every register runs on ``clk`` through the
 clock muxes, ``mclk`` to the AFE is held low, and asynchronous resets follow
-``rst_n`` directly. Four scan chains of equal length run from ``scan_in[3:0]``
+``rst_n`` directly. The two divider registers are the exception: they leave
+reset with the reset synchronizer in both modes and stay out of the scan
+chains, because their clock pins sit early on the tree and no test port may
+reach a register that far from the ``clk`` mean. Four scan chains of equal length run from ``scan_in[3:0]``
 to ``scan_out[3:0]``, and the scan outputs are gated by ``test_mode`` so that
 the test pads stay quiet in functional mode.
 
@@ -340,6 +343,12 @@ variation on cells and nets, 0.22 ns of setup and 50 ps of hold uncertainty.
      - at most one ``clk`` period (7.398 ns) by ``set_max_delay``
    * - scan shift
      - 10 ns input and output delay at 40 ns
+   * - every port
+     - budgets count from the clock's pin edge, as the tester or the
+       master sees it, not from the registers' mean clock arrival; in test
+       mode ``rst_n``, ``scan_en`` and ``spi_mosi`` reach registers that see
+       ``clk`` up to 2.7 ns after the pin, so each has a delay chain behind
+       its pad
 
 Power-virus workload
 --------------------

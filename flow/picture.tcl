@@ -7,5 +7,6 @@ set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 # Hide the top straps, which would cover the cells
 gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Layers/TopMetal2" visible false
-save_image -area $area -width 1200 $::env(PNG_FILE)
+set width [expr {[info exists ::env(PNG_WIDTH)] ? $::env(PNG_WIDTH) : 1200}]
+save_image -area $area -width $width $::env(PNG_FILE)
 exit
