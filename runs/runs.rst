@@ -58,3 +58,12 @@ Runs
      - 0
      - 0 router violations
      - 856,620 um2 cells, 50.7 mW
+   * - ``signoff`` (``signoff.rst``)
+     - ``f59ae4f`` (RTL ``b8136d0``)
+     - routed, ECO, finished GDS, whole sign-off
+     - -0.060 func slow (one endpoint)
+     - -0.060
+     - +0.050 (shift fast)
+     - 0
+     - see ``signoff.rst``
+     - 859,200 um2 cells, L 53.4%, 50.2 mW

@@ -11,49 +11,75 @@ port; an SPI port reaches the registers, and a memory BIST covers the nine
 SRAMs. The main clock is 135.168 MHz. The chip is one flat sign-off level
 with its pad ring.
 
-![placed at the fixed outline](runs/placed_outline.png)
+![routed chip](runs/routed_final.png)
 
-The specification is `doc/plan.rst` (datapath, timeline, resets, clocking),
-with `doc/interface.rst` (pins, registers, SPI and TDM), `doc/physical.rst`
-(floorplan, pads, power grid) and `doc/design_review.rst` (review findings
-and what covers them).
+The specification is `doc/plan.rst` (datapath, timeline, resets, clocking,
+timing budgets, power-virus workload), with `doc/interface.rst` (pins,
+registers, SPI and TDM), `doc/physical.rst` (floorplan, pads, power grid,
+finished GDS) and `doc/design_review.rst` (review findings and what covers
+them). Run records are in `runs/`, the latest being `runs/signoff.rst`.
 
 ## Status
 
-The design is **not signed off**. The trial netlist is complete: the RTL,
-the model and the bench agree bit for bit, scan is inserted and stitched, and
-the flow reaches detailed placement with setup met at the slow corner. The
-outline is fixed for 53% L utilization (die 2,640 um, core square 1,920 um).
-The clock tree, routing, GDS and a whole sign-off run are open.
+The design is **not signed off**. The whole sign-off run on the routed,
+filled and sealed chip (commit `f59ae4f`, `runs/signoff.rst`) ended SIGNOFF
+FAIL. Timing closes in both modes at every corner but for one setup endpoint
+at the slow corner (-0.060 ns), static IR drop is 0.41% per rail at 1.25
+times the power-virus power against 2%, LVS passes, and DRC fails on 49 well
+and implant markers beside the SRAMs. RTL freeze is declared at commit
+`b8136d0`: later RTL changes need a reason from a report, a review or a
+failing test. The outline is fixed: die 2,640 um square (6,969,600 um2),
+core square 1,920 um (360 to 2,280), AFE at (1,280, 360) to (2,280, 1,360).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| frame throughput | at most 1,408 clk cycles a frame | 1,408 | signoff bench, `test=workload`, `5d774be` |
-| bench on RTL | every run passes | 12 of 12 bit-exact, also from all-ones and random starts | signoff `--only design,bench`, `5d774be` |
-| coverage | 90% lines and branches | passes (3 of 3 items) | signoff `--only coverage`, `5d774be` |
-| mutants | 85% of 30, 70% of 20 control | 27 of 30, 16 of 20 | signoff `--only mutants`, `5d774be` |
-| cells | about 31,000 (ceiling 62,000) | 35,585 logic cells at 2 lanes, about 31,900 at 1 lane | `runs/sizing.rst`, `1f4f927` |
-| placed setup WNS, slow corner, func | -0.37 ns or better | 0.000 ns, worst slack +0.41 ns (ideal clocks) | `runs/place_trial.rst`, `18141bf` |
-| L utilization | 53% at RTL freeze | 49.4% at placement at 2,640 um, about 53% expected after tree and repair | `doc/physical.rst` (Outline), `5206fa9` |
-| scan | four equal chains | 1,940, 1,940, 1,939, 1,939, shift simulation passes | `make scan_sim`, `b093cdb` |
-| early sign-off on the placed database | SIGNOFF PARTIAL | SIGNOFF PARTIAL | `make early`, `5206fa9` |
-| setup and hold, both modes, slow and fast | slack not negative | open: not routed | |
-| skew / insertion delay | 0.6 ns / 3.5 ns | 0.482 ns / 3.256 ns for clk in clock-tree trial E at the 2,640 um die, estimated parasitics; not yet on a routed database | `runs/cts_trial1.rst` |
-| static IR drop at 1.25x power virus | 2% per rail, 1.5% at clock cells | open: not routed | |
+| frame throughput | at most 1,408 clk cycles a frame | 1,408 | signoff bench, `test=workload`, `f59ae4f` |
+| bench on RTL and netlists | every run passes | 12 of 12 runs bit-exact on the RTL; gatesim 24 of 24 on the synthesized and final netlists from three random starts and all ones, BIST among them | signoff `bench`, `gatesim`, `f59ae4f` |
+| coverage | 90% lines and branches | pass (3 of 3 items), in CI | signoff `coverage`, `f59ae4f` |
+| mutants | 85% of 30, 70% of 20 control | 27 of 30, 16 of 20 | signoff `mutants`, `f59ae4f` |
+| cells | about 31,000 (ceiling 62,000) | 34,393 cells in the synthesized netlist; 41,381 standard cells placed and routed | signoff `size`; `make util_l`, `f59ae4f` |
+| L utilization | 53% at RTL freeze | 53.4% (859,200 um2 of cells, 530,842 um2 of SRAM, L 2,600,998 um2) | `make util_l` on the final database, `f59ae4f` |
+| setup, slow corner (WNS / TNS) | not negative | func -0.060 / -0.060 ns (one endpoint, pending); shift +5.401 / 0 ns | signoff `slack`, `f59ae4f` |
+| setup, typical and fast | not negative | func +2.527 and +3.312 ns; shift +7.288 and +8.242 ns | signoff `slack`, `f59ae4f` |
+| hold, every corner | not negative | func +0.072 / +0.070 / +0.059 ns, shift +0.072 / +0.070 / +0.050 ns (slow / typical / fast) | signoff `slack`, `f59ae4f` |
+| port budgets, SDC, exceptions, crossings | as specified | pass | signoff `sdc`, `exceptions`, `constrained`, `crossings`, `f59ae4f` |
+| slew, capacitance, fanout | Liberty and SDC limits | 3 slew pins over at the slow corner (pending) | signoff `electrical`, `f59ae4f` |
+| skew / insertion delay, slow corner | 0.6 ns / 3.5 ns | 0.889 ns (missed) / 3.462 ns for clk; SRAM clock pins 0.18 to 0.49 ns early | `flow/report_clocks.tcl`, `runs/signoff.rst`, `f59ae4f` |
+| clock-pin slew, typical | 150 ps | 164.9 ps at 5 of 7,758 pins (pending) | signoff `clocks`, `f59ae4f` |
+| power, power-virus workload | | 50.2 mW (typical corner) | signoff `power`, `f59ae4f` |
+| static IR drop per rail | 2% at 1.25x | VDD 0.326% at 1x, 0.407% at 1.25x; VSS 0.323% and 0.403% | signoff `ir` (limit 1.6% at 1x) and `make report_ir`, `f59ae4f` |
+| IR drop at clock buffers and gates | 1.5% at 1.25x | 0.403% | `make report_ir`, `f59ae4f` |
+| LVS | clean | pass (28 of 28 items) | signoff `lvs`, `f59ae4f` |
+| DRC with density, seal ring and fill | clean | fail: NW.b 28 markers, NW.b1 19, pSD.b 2 (pending); density, seal ring, fill and the AFE abstract clean; the 947 bond-pad markers of the kit are not counted | signoff `drc`, `f59ae4f` |
+| routing | clean, Metal1 to Metal5 | 0 router violations, no open or short; ports on TopMetal2 (tool row) | signoff `routing`, `f59ae4f` |
+| scan | four equal chains | 1,939 flops each; shift simulation passes on the final database | `make scan_sim`, `f59ae4f` |
 
 ## Closed and open
 
 Closed: the specification and review table, the bit-exact reference model,
-the full RTL at `LANES = 1`, the self-checking bench (12 runs) with mutants
-and coverage passing, the four-state reset simulation, the AFE views, the
-constraints for both modes, scan insertion with its shift simulation, and the
-flow through detailed placement on the designed floorplan and power grid at
-the fixed outline.
+the full RTL at `LANES = 1` (frozen), the self-checking bench (12 runs, the
+workload run being the power virus) with mutants and coverage passing, the
+four-state reset simulation, the AFE views and GDS abstract, the constraints
+for both modes, scan with its shift simulation, floorplan, power grid, clock
+tree, routing with its ECO stage, the finished GDS with seal ring and fill,
+the hand-off views, and the own IR and clock reports.
 
-Open: the clock tree, routing, GDS with seal ring and fill, the whole
-sign-off run, the IR and clock reports on a routed database, and RTL freeze.
-Items that signoff already judges and fails stand in `signoff/pending` with
-their figures.
+Open, each in `signoff/pending` with its figure where signoff judges it:
+
+- Setup at the slow corner misses by 0.060 ns at one LMS endpoint, whose
+  nets detour around the look-ahead SRAM row (pending).
+- Three pins exceed the slew limit at the slow corner, and five clock pins
+  exceed 150 ps at the typical corner (pending).
+- DRC: NW.b1 (19 markers) where cells stand 1.9 um from the hist SRAMs,
+  and NW.b (28) and pSD.b (2) where the ECO's filler removal left gaps in
+  the rows along the SRAMs (pending). The fix is a placement halo on the
+  SRAMs and no filler removal, which needs a new placement.
+- clk register skew is 0.889 ns against the 0.6 ns target in the own report:
+  one north-arm branch comes out 0.6 ns late after routing.
+- Signoff counts the bond-pad openings of the 43 signal ports as nets above
+  Metal5 (a `tool:` row; no signal wire runs above Metal5).
+- `make signoff` has not been run end to end from a clean checkout; its
+  stages ran separately (`runs/signoff.rst`).
 
 ## Tools
 
@@ -66,7 +92,7 @@ SG13G2 PDK in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout and Python 3.11
 
 | command | what it does |
 |---|---|
-| `make test` | model self-tests, then `signoff --only lock,design,bench,coverage,mutants` (the CI test command) |
+| `make test` | model self-tests, `signoff --only lock,design,bench,coverage,mutants` and the four-state reset simulation (the CI test command) |
 | `make vectors` | regenerates the bench's expected data from the model |
 | `make bench` | runs the twelve bench runs in Verilator outside signoff |
 | `make synth`, `make floorplan`, `make place` | the flow stages, results under `build/orfs` |
@@ -75,6 +101,12 @@ SG13G2 PDK in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout and Python 3.11
 | `make scan_sim`, `make scan_sim_fault` | scan shift through every chain, and the same with one chain broken |
 | `make -f tb/tb.mk xcheck` | four-state reset simulation in Icarus |
 | `make early` | `signoff --early` on the placed database |
-| `make signoff` | the whole sign-off run |
+| `make final`, `make eco` | the flow to the routed database, then the ECO stage (variant `eco`) |
+| `make gds` | the finished GDS with AFE abstract, seal ring and fill, in `build/gds` |
+| `make gds_density` | the kit's density rules on the finished GDS |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff` |
+| `make report_clocks`, `make report_ir` | own clock-tree and IR reports; `make report_ir_fault` plants a drop and expects a failure |
+| `make signoff` | everything above from a clean checkout, the whole sign-off run and the own reports (outside CI; not yet run end to end, its stages took about 2 h 20 min in all) |
+| `make` | the flow, ECO, finished GDS and hand-off views |
 
 `build/` holds every result and may be a link to another disk.
