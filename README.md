@@ -84,7 +84,7 @@ Open, each in `signoff/pending` with its figure where signoff judges it:
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off
-command), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), the IHP
+command; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), the IHP
 SG13G2 PDK in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout and Python 3.11
 (standard library only).
 
