@@ -104,3 +104,7 @@ density = true
 [[goal]]
 figure = "bench_frame_cycles"  # FIGURE frame_cycles from the workload run: clk cycles between frames
 max = 1408
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 2,640 um square die
+max = 6969600
