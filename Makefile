@@ -11,10 +11,15 @@ all:
 	$(MAKE) gds views
 
 include tb/tb.mk
+include tb/mutant_proof.mk
+include tb/workload.mk
 include flow/flow.mk
 include flow/gds.mk
 include flow/signoff.mk
+include flow/ir.mk
+include flow/unit_power.mk
 include flow/handoff.mk
+include flow/picture.mk
 
 # TESTS
 test: model-test function xcheck

@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work, from the requirements and the plan
-alone, in two rounds. Each finding below has its failing case, its severity,
+alone, in two rounds, and the changed physical plan again after the first
+full pass. Each finding below has its failing case, its severity,
 the fix now in the specification, and the test or run that covers it. The
 last column says whether that test or run exists and passes; a figure in it
 names the run that gave it.
@@ -80,7 +81,12 @@ First round
        while held, a write-0 sweep of ``hist`` and ``look`` on release, start
        weights, coefficients reloaded after BIST.
      - bench ``test=reset_pin`` and ``test=reset_soft`` (pass); the
-       four-state reset simulation (not written yet)
+       four-state reset simulation in Icarus, ``make -f tb/tb.mk xcheck``:
+       every register, latch and SRAM word starts unknown, then two ``rst_n``
+       pulses, BIST, coefficient loads and 46 frames of data, with the TDM,
+       SPI, scan and AFE control outputs known from the second ``clk`` edge
+       after release (passes on the RTL of ``b8136d0``, 75,836 cycles; fails
+       on a ``dre_tdm.v`` without the ``tdm_ovl`` reset)
    * - DR-08
      - ``L`` cut with a clip armed, a set select flipped inside a read run,
        or ``L`` written before ``R`` breaks clip protection for a sample.
@@ -213,3 +219,161 @@ Second round
        both get setup and hold on ``clk`` at 40 ns; asynchronous-crossing
        exceptions stay in ``func`` only.
      - ``constraints/shift.sdc`` and sign-off timing in ``shift``
+
+Third round: look-ahead SRAMs, SRAM halo and clock tree
+-------------------------------------------------------
+
+The first full pass moved ``look1`` and ``look3`` to the core's west and east
+edges, cut the rows 3 um from every SRAM and rebuilt the clock tree as a
+trunk, six levels of halving and a tree below each tap. This round reviewed
+those changes from the requirements and the changed physical plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - DR-24
+     - The trunk ends at the centre of the sinks near the inner corner, and
+       the upper branch buffers of halves that wrap the corner gather within
+       250 um of the AFE's digital pins, where the grid is farthest from the
+       supply pads.
+     - high
+     - Branch buffers that would fall on the AFE or its strips go 10 um
+       outside the keep-out. Clock-buffer density beside the keep-out is held
+       to that of the whole L.
+     - ``flow/report_clocks.tcl`` (no buffer on the keep-out, band density at
+       most twice the L's); clock-cell IR in ``flow/report_ir.tcl`` and
+       ``flow/ir_report.py`` (1.5% at 1.25x)
+   * - DR-25
+     - ``look1`` and ``look3`` stand upright, so their Metal4 stripes run
+       east-west. A Metal5 macro grid would run along them, or take the
+       Metal5 tracks that the TDM wires need over ``look3``.
+     - high
+     - ``flow/pdn.tcl`` picks the upright grid (TopMetal1 straps, stacked vias)
+       by orientation, and Metal5 over upright SRAMs is left to signals.
+     - the flow's ``check_power_grid``; signoff ``grid``, ``lvs`` and ``ir``
+   * - DR-26
+     - The centre of a half that wraps the corner lies on the AFE, and
+       legalization may move its buffer far, with wires across the strips.
+     - medium
+     - Such a buffer is placed 10 um outside the nearer keep-out edge
+       (``flow/cts.tcl``).
+     - ``flow/check_floorplan.tcl`` (no cell on the keep-out) and
+       ``flow/report_clocks.tcl``
+   * - DR-27
+     - Taps are balanced once, at the slow corner before routing, and drift
+       apart at the fast corner and after routing and the ECO.
+     - medium
+     - Per-tap arrivals are reported on the final database with the flow's
+       SPEF.
+     - ``flow/report_clocks.tcl`` tap table, skew 0.6 ns and insertion
+       3.5 ns on the final database; hold at every corner in signoff
+       ``slack``
+   * - DR-28
+     - Cuts through the lane channel and the inner corner leave one-cycle
+       loops (CIC integrator, MAC accumulators) with little common clock
+       path, so 5% OCV costs them setup.
+     - medium
+     - Setup is repaired with a 0.3 ns margin after the tree and in the ECO.
+     - signoff ``slack`` setup at the slow corner in both modes;
+       ``make sta_ir``
+   * - DR-29
+     - The read ports of ``look1`` and ``look3`` lie 1,682 um apart, far from
+       a central LMS, and their BIST engines far from the lane channel.
+     - medium
+     - Timing-driven placement places the look-ahead read logic at each
+       SRAM; the paths are timed on the final database.
+     - signoff ``slack``; ``flow/check_floorplan.tcl`` (cells in front of
+       each SRAM's pins)
+   * - DR-30
+     - The AFE's ``mclk`` pin has no stated arrival window against the
+       capture registers of its data.
+     - medium
+     - The AFE pin budgets in both SDCs count from the built tree's mean
+       arrival, and the divided clock is brought to that mean.
+     - signoff ``slack`` on the AFE pins in both modes (hold at the fast
+       corner)
+   * - DR-31
+     - The SRAM clock pins come 0.35 ns early, and the skew figure does not
+       say whether it counts them.
+     - low
+     - Skew is taken over the registers; SRAM clock pins are reported
+       apart with their offset, which must lie from 0 to 0.5 ns.
+     - ``flow/report_clocks.tcl`` SRAM offset table
+   * - DR-32
+     - The first trunk buffer sits in front of ``hist1``'s pins, and the pad
+       net crosses ``hist1``.
+     - low
+     - Accepted. The pad net is one buffer long and the pin front keeps its
+       30 um of logic.
+     - ``flow/check_floorplan.tcl`` ``sram_front``; signoff ``clocks``
+   * - DR-33
+     - Figures in the changed text did not follow from the macro table (the
+       free width between the look-ahead pin edges, whole-site halo).
+     - low
+     - Corrected in ``doc/physical.rst``.
+     - this review
+
+Mutant survivors
+----------------
+
+Signoff's ``mutants`` check on commit ``f59ae4f`` caught 27 of the 30
+mutants of its first draw (26 needed) and 16 of the 20 control mutants (14
+needed). No pin can show any of the three survivors of the first draw, for
+the reasons below, so no bench run was added for them. The four control
+survivors (98, 103, 105 and 107) have no written reason yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - mutant
+     - change
+     - why no pin shows it
+   * - 13
+     - ``look_addr[6]`` inverted at ``A_ADDR`` of ``look0``
+     - Reads and writes of the functional port pass through the same inverted
+       bit, so a word only moves to another address. The BIST port has its
+       own address pins. Every release of the soft reset, which a BIST run
+       also holds, starts a clear sweep that leaves all 256 words at zero
+       before the datapath runs.
+   * - 15
+     - ``bist_en`` inverted in the ``hist0`` clock gate enable
+       (``men | bist_men | bist_en``)
+     - The gated clock then runs in idle functional cycles and stops in idle
+       BIST cycles. ``A_MEN`` and ``A_BIST_MEN`` are low in both, so the
+       macro does nothing on those edges.
+   * - 27
+     - bit 0 of the ``MULTIPLY`` constant inverted in the case match that
+       holds the crossfade ``channel`` counter
+     - ``channel`` advances in every ``MULTIPLY`` cycle and is back to its
+       entry value when it is next read (proof below).
+
+Mutant 27 turns the match for ``MULTIPLY`` (4) in the logic of ``channel``
+into a match for ``ROUND_LOW`` (5), which already has an item of its own, so
+in ``MULTIPLY`` the counter takes the default branch (``channel + 1``).
+``MULTIPLY`` is entered only from ``PREPARE_HIGH``, which clears
+``step_count`` and ``step_high``, and it lasts exactly 32 cycles, a multiple
+of four. A reset or ``dp_clear`` clears ``channel`` in both designs.
+``channel`` is read only in ``SELECT`` (the target, factor, high-gain and
+estimate selects) and in ``WRITE`` (the ``result`` and ``factor`` index and
+the exit after channel 3), and ``blend_out`` and ``blend_idle`` come from
+``result`` and ``factor`` alone.
+
+We proved the counter part with ``make -f tb/mutant_proof.mk mutant_proof``.
+It adds ``channel <= channel + 2'd1`` to the ``MULTIPLY`` item of a renamed
+copy of ``dre_crossfade.v``, which is the mutant at the source level, and
+``tb/mutant_channel_miter.v`` requires that ``state`` agrees with the RTL in
+every cycle and ``channel`` wherever it is read, from reset under any
+inputs. ABC's PDR engine proves it in 0.5 s with an inductive invariant of
+65 clauses on the RTL of ``b8136d0``. The same increment in ``PREPARE_LOW``
+(``mutant_proof_fault``) gives a counterexample at frame 40. The rest
+follows from the RTL, because every other register has the same logic in
+both copies, and those that read ``channel`` do so only in these two states.
+With mutant 27 on (``+signoff_mutant=27``), all twelve bench runs pass in
+signoff's mutant build, as the check found.

@@ -156,17 +156,17 @@ arm, and the TDM port leaves on the east pads north of the AFE.
      - (570.24, 2,158.38)
      - south
    * - ``look1``
-     - MX
-     - (570.24, 1,837.08)
-     - north
+     - R90
+     - (360.00, 1,477.98)
+     - east
    * - ``look2``
      - R0
      - (1,206.72, 2,158.38)
      - south
    * - ``look3``
-     - MX
-     - (1,206.72, 1,837.08)
-     - north
+     - R270
+     - (2,160.96, 1,477.98)
+     - west
 
 All SRAM pins lie on the macro's bottom edge, so the orientation sets the side
 that must face logic.
@@ -178,26 +178,80 @@ that must face logic.
   engines sit.
 * ``coef`` lies on the core's south edge, centred under the lane channel with
   its pins up, since one read serves every lane.
-* The look-ahead SRAMs form two rows of two from x = 570 to 1,803. The upper
-  row sits on the north core edge with its pins down, and the lower row faces
-  it with its pins up across a 203 um channel that holds the LMS and the
-  crossfade. The area below the lower row and above the strip, next to the
-  AFE's digital pins, takes the CIC and the AFE port.
-* The look-ahead rows keep a fixed span and are anchored to the inner corner
-  of the L. The east pair (``look2``, ``look3``) starts 33.28 um west of the
-  corner, and the west pair one 40 um channel further west, so the rows stand
-  over the CIC and the lane channel at any outline. A larger core widens the
-  free ends of the north arm, which leave 210 um at the west and 477 um at
-  the east here, against 90 um and 477 um at the trial outline.
+* The look-ahead SRAMs ring the north arm on three sides with their pins
+  inward. ``look0`` and ``look2`` lie on the north core edge from x = 570 to
+  1,803 with their pins down. ``look1`` and ``look3`` stand upright on the
+  core's west and east edges, centred between the strip's top (y = 1,400) and
+  the north pair, with their pins east and west. The LMS, the look-ahead
+  logic and the crossfade fill the 1,682 by 758 um between their pin edges,
+  above the strip, with no SRAM across the arm.
+* The north pair keeps a fixed span anchored to the inner corner of the L.
+  ``look2`` starts 33.28 um west of the corner and ``look0`` one 40 um channel
+  further west. The upright pair follows the core edges, so a larger core
+  widens only the space between them.
+* The first pass had ``look1`` and ``look3`` in a second row 200 um below the
+  north pair, pins up. That row cut the arm in two. The LMS took its taps from
+  the read side above the row and its products to the lanes below it, and
+  every net between the parts went round the row, since the SRAMs block
+  Metal1 to Metal4 and Metal5 runs east-west. The worst of them made the one
+  setup miss of that pass (``u_lms/channel[1]`` to ``u_lms/high_hold[22]``,
+  ``runs/signoff.rst``). Upright at the edges, the SRAMs leave Metal5 free
+  over them as well, so wires to the east TDM pads cross ``look3`` there.
 
 Macros are at least 40 um apart, and each SRAM's lower-left corner is on the
 site grid (0.48 um) and the row grid (3.78 um) counted from the first row.
 ``flow/floorplan.tcl`` finds each macro by master and instance name and fixes
 it. Soft placement blockages cover the gaps between neighbouring macros
 (``hist0`` and ``hist1``, ``hist2`` and ``hist3``, ``coef`` and each history
-column, and the two look-ahead pairs), so that the placer leaves the channel
-mouths to wires and repair buffers. Rows stay 2 um clear of every macro, and
-no row under 14 um is kept.
+column, and ``look0`` and ``look2``), so that the placer leaves the channel
+mouths to wires and repair buffers. Rows end 3 um short of every macro (the
+SRAM halo below), and no row under 14 um is kept.
+
+SRAM halo
+~~~~~~~~~
+
+The SRAMs draw their N-well up to the cell boundary on three edges and
+0.225 um past it on the pin edge. A standard cell draws its N-well 0.24 um past
+its left and right edges and 0.39 um past the edge of its N-well half, and its
+pSD stays 0.07 um and 0.18 um outside. NW.b1 asks for 1.8 um of P-well between
+N-wells of different nets, and the SRAM's well is not tied to the core's VDD by
+anything the deck traces. The gap from a row end to the macro must therefore
+be at least:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro edge facing the row
+     - orientations
+     - rule
+     - least gap
+   * - pin edge, beside a row end
+     - ``hist0``, ``hist1``, ``look1`` (R90, east), ``hist2``, ``hist3``,
+       ``look3`` (R270, west)
+     - 1.8 + 0.24 + 0.225
+     - 2.27 um
+   * - other edge, beside a row end
+     - all
+     - 1.8 + 0.24
+     - 2.04 um
+   * - pin edge, above or below a row
+     - ``coef`` (MX, north), ``look0``, ``look2`` (R0, south)
+     - 1.8 + 0.39 + 0.225
+     - 2.42 um
+   * - other edge, above or below a row
+     - all
+     - 1.8 + 0.39
+     - 2.19 um
+
+We cut the rows 3 um from every macro edge in both directions
+(``SRAM_HALO``), which covers the worst case with 0.58 um to spare. A row
+end falls on the next whole site, so the gap beside a row end is 3 to
+3.48 um. The SRAMs' pSD stays 0.21 um or more inside the boundary, so
+pSD.b (0.31 um) is met with room at the same halo. Rows now run to the row end
+with fillers, so no N-well or pSD gap is left inside a row (NW.b, pSD.b).
+The first pass cut rows at 2 um and placed cells 1.9 um east of ``hist0`` and
+``hist1`` (19 NW.b1 markers), and its ECO removed fillers beside the macros,
+which left the NW.b and pSD.b gaps (``runs/signoff.rst``).
 
 Pad ring
 --------
@@ -376,18 +430,20 @@ edge and ``VDDARRAY!`` starts at 45.5 um. Each SRAM gets a macro grid of
 three 6 um straps 19.4, 59.4 and 99.4 um in from its pin edge (VDD, VSS,
 VDD), so one VDD strap crosses each band whichever way the macro faces.
 
-* Over ``coef`` and the look-ahead SRAMs the Metal4 stripes run north-south,
+* Over ``coef``, ``look0`` and ``look2`` the Metal4 stripes run north-south,
   so the straps are horizontal Metal5 with Via4 to the stripes and TopVia1 to
   the core's TopMetal1 straps above.
-* Over the upright history SRAMs the stripes run east-west, which Metal5 straps
-  would only run along. The straps are vertical TopMetal1 with stacked vias
-  down to Metal4, and the core's TopMetal2 straps join them.
+* Over the upright SRAMs (the history SRAMs, ``look1`` and ``look3``) the
+  stripes run east-west, which Metal5 straps would only run along. The straps
+  are vertical TopMetal1 with stacked vias down to Metal4, and the core's
+  TopMetal2 straps join them. ``flow/pdn.tcl`` picks the grid by the macro's
+  orientation, and Metal5 over these macros is left to signals.
 
 Where a row's via stack up to a core TopMetal1 strap lands on the TopVia1
 array of an SRAM's Metal5 strap, the two arrays overlap and their cuts break
 the TopVia1 size and spacing rules. ``flow/pdn_post.tcl`` removes the smaller
-array of each such pair (four on VDD next to the look-ahead SRAMs), and the
-larger one carries both connections.
+array of each such pair, and the larger one carries both connections. The
+first pass had four such pairs on VDD next to the look-ahead SRAMs.
 
 The flow's supply check (``check_power_grid`` on VDD and VSS) runs at the end
 of the power grid step and stops the flow on any unconnected shape.
@@ -652,6 +708,40 @@ The flow GDS alone fails 13 density rules, which is how we saw the check
 fail. Metal2 and GatPoly have the least margin, so density is checked again
 on every new route. The fill is not in the extracted parasitics.
 
+Clock tree
+----------
+
+``clk`` enters at ``pad_clk`` on the west side beside ``hist1``, and every
+stage above the tree builder's is an ``sg13g2_buf_16`` that ``flow/cts.tcl``
+places and connects itself.
+
+* The trunk starts 10 um east of ``hist1`` on the pad's row and runs straight
+  to the centre of the ``clk`` sinks, with a buffer every 600 um or less
+  (``CTS_TRUNK_SPACING``).
+* From there the sinks are halved six times (``CTS_BRANCH_LEVELS``), each
+  time at the median of the wider side of their spread, and each half gets a
+  buffer at its centre. The last halves are 64 taps of about 120 sinks over
+  a few hundred um each, and every sink lies the same number of trunk and
+  branch stages below the pad.
+* The tree builder then builds the tree below each tap, and below each clock
+  gate and divider, with clusters of at most 8 sinks (the Liberty fanout
+  limit binds clock nets too) 50 um across and a buffer every 100 um.
+* ``flow/post_cts.tcl`` measures the mean slow-corner arrival of the registers
+  below each tap and puts delay buffers ahead of the early taps, up to the
+  latest one. It then brings the divided clocks and the gated branches to the
+  mean of the ``clk`` registers, balances the test inputs of the clock muxes,
+  and hangs each SRAM clock gate where its SRAM sees ``clk`` 0.35 ns early.
+
+The specification allows 0.6 ns of skew and 3.5 ns of insertion delay at the
+slow corner. We aim at 0.5 ns and 3.2 ns on the final database, because the
+same script gave skews 0.3 ns apart on two routes of the first pass. That pass
+used one tap for each arm of the L, so the tree builder made the repeater
+chains of each arm itself, and paths from the pad ran through 15 to 19 stages.
+One branch of the north arm came out 0.6 ns late after the ECO (0.889 ns of
+skew, ``runs/signoff.rst``). ``flow/report_clocks.tcl`` gives the skew, the
+insertion delay, the stages by arm and by tap, the SRAM offsets and the
+clock-buffer density beside the keep-out.
+
 ECO stage
 ---------
 
@@ -663,16 +753,17 @@ extraction drops the router's patches from the database it works on) with
 sign-off's capacitance scaling, repairs, and routes the changed nets again.
 
 #. Slow corner, functional SDC: slew and capacitance, setup, hold.
-#. Fast corner, ``shift.sdc``: hold. Nets driven by input pads are held
-   dont-touch, since buffers cannot go there.
-#. Slow corner, functional SDC: setup again with a 0.15 ns margin, because
-   the reroutes of the hold session move LMS nets.
+#. Fast corner, ``shift.sdc``: slew and capacitance, hold. Nets driven by
+   input pads are held dont-touch, since buffers cannot go there.
+#. Slow corner, functional SDC: slew and capacitance, setup again with a
+   0.15 ns margin, because the reroutes of the hold session move nets.
 
-``flow/eco_layout.tcl`` then cuts the 65 um TopMetal2 straps of the north
-VDD pads into 20 um strips with 2.5 um slits (TopMetal2 wider than 30 um needs
-slits), and removes fillers within 3 um of a macro, whose N-well would leave
-too little P-well next to the SRAM's own (NW.b1). The flow finishes the result
-to ``6_final`` and streams it. Figures are in ``runs/signoff.rst``.
+Every session repairs slew, capacitance and fanout ahead of its timing repair,
+so that the reroutes of one session are repaired in the next and the last one
+leaves no electrical miss. ``flow/eco_layout.tcl`` then cuts the 65 um
+TopMetal2 straps of the north VDD pads into 20 um strips with 2.5 um slits
+(TopMetal2 wider than 30 um needs slits). The flow finishes the result to
+``6_final`` and streams it. Figures are in ``runs/signoff.rst``.
 
 Flow set-up
 -----------

@@ -125,6 +125,34 @@ proc run_checks {} {
   report [expr {[llength $intruders] == 0}] keepout_cells \
     "[llength $intruders] cells on dre_afe or its strips [lrange $intruders 0 4]"
 
+  # SRAM HALO
+  # No cell may stand within SRAM_HALO of an SRAM, or its N-well comes closer than
+  # NW.b1 allows to the macro's own.
+  set halo [expr {round($::env(SRAM_HALO) * $dbu)}]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      lappend srams [$inst getBBox]
+    }
+  }
+  set close {}
+  foreach inst [$block getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]] || [$inst getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach sram $srams {
+      if {[overlaps [expr {[$box xMin] - $halo + 1}] [expr {[$box yMin] - $halo + 1}] \
+            [expr {[$box xMax] + $halo - 1}] [expr {[$box yMax] + $halo - 1}] \
+            [$sram xMin] [$sram yMin] [$sram xMax] [$sram yMax]]} {
+        lappend close "[$inst getName] at [box_text [$box xMin] [$box yMin] [$box xMax] [$box yMax]]"
+        break
+      }
+    }
+  }
+  report [expr {[llength $srams] == 9 && [llength $close] == 0}] sram_halo \
+    "[llength $close] cells within $::env(SRAM_HALO) um of the [llength $srams] SRAMs [lrange $close 0 4]"
+
   # The feeds of dre_afe's own supply pins enter below its south-west corner and end
   # on the pins, so that corner is no part of the zone.
   set feed [list [expr {[$afe xMin] - 80 * $dbu}] $pad_south [expr {[$afe xMin] + 40 * $dbu}] [expr {[$afe yMin] + 5 * $dbu}]]
@@ -155,7 +183,7 @@ proc run_checks {} {
 
   # SRAM PIN SIDES
   # Each SRAM has its pins on one edge of its own. The expected edge follows the data flow.
-  set expected {hist0 east hist1 east hist2 west hist3 west coef north look0 south look1 north look2 south look3 north}
+  set expected {hist0 east hist1 east hist2 west hist3 west coef north look0 south look1 east look2 south look3 west}
   set srams {}
   foreach inst [$block getInsts] {
     if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {

@@ -29,7 +29,7 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # RUN
-export NUM_CORES = 8
+export NUM_CORES = 14
 export OR_SEED = 7
 
 # SYNTHESIS
@@ -49,6 +49,8 @@ export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
 export CORE_AREA = 360 360 $(CORE_END) $(CORE_END)
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+# Rows end this far from every SRAM edge, as doc/physical.rst derives from NW.b1.
+export SRAM_HALO = 3.0
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
@@ -69,12 +71,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
-# flow/cts.tcl builds the trunk from the clk pad to the L's centroid and one tap for
-# each arm, then hands the tree builder the nets below them. Liberty's fanout limit
-# of 8 binds the clock nets too.
+# flow/cts.tcl builds the trunk from the clk pad to the centre of the sinks, then halves
+# the sinks CTS_BRANCH_LEVELS times with a buffer for each half, and hands the tree
+# builder the nets below the last halves. Liberty's fanout limit of 8 binds the clock
+# nets too.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_TRUNK_BUFFER = sg13g2_buf_16
-export CTS_TRUNK_SPACING = 400
+export CTS_TRUNK_SPACING = 600
+export CTS_BRANCH_LEVELS = 6
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
@@ -91,6 +95,9 @@ export CTS_BALANCE_TOLERANCE = 0.08
 export CTS_HANG_REACH = 500
 export CTS_SRAM_REACH = 650
 export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired to the late derate of the worst static IR drop at 1.25 times the
+# power-virus power (3.1% of a cell's delay at the slow corner, doc/ir_timing.rst).
+export SETUP_SLACK_MARGIN = 0.3
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

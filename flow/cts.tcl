@@ -42,33 +42,6 @@ proc location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# GEOMETRY
-# The L is the core less the hard blockage over dre_afe and its strips. The diagonal from
-# the inner corner to the core's north-west corner splits it into two equal arms.
-set core [$block getCoreArea]
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set keepout [$blockage getBBox]
-  }
-}
-set ::core_x0 [expr {[$core xMin] / double($dbu)}]
-set ::core_y0 [expr {[$core yMin] / double($dbu)}]
-set ::core_x1 [expr {[$core xMax] / double($dbu)}]
-set ::core_y1 [expr {[$core yMax] / double($dbu)}]
-set ::inner_x [expr {[$keepout xMin] / double($dbu)}]
-set ::inner_y [expr {[$keepout yMax] / double($dbu)}]
-set core_area [expr {($::core_x1 - $::core_x0) * ($::core_y1 - $::core_y0)}]
-set keepout_area [expr {($::core_x1 - $::inner_x) * ($::inner_y - $::core_y0)}]
-set l_area [expr {$core_area - $keepout_area}]
-set centroid_x [expr {($core_area * ($::core_x0 + $::core_x1) / 2.0 - $keepout_area * ($::inner_x + $::core_x1) / 2.0) / $l_area}]
-set centroid_y [expr {($core_area * ($::core_y0 + $::core_y1) / 2.0 - $keepout_area * ($::core_y0 + $::inner_y) / 2.0) / $l_area}]
-
-proc arm {point} {
-  lassign $point x y
-  set cross [expr {($::core_x0 - $::inner_x) * ($y - $::inner_y) - ($::core_y1 - $::inner_y) * ($x - $::inner_x)}]
-  return [expr {$cross < 0 ? "north" : "west"}]
-}
-
 # CLOCK SOURCE
 set pad_pin [[$block findInst pad_clk] findITerm p2c]
 set source_net [$pad_pin getNet]
@@ -132,65 +105,90 @@ foreach clock [all_clocks] {
   }
 }
 
-# SINKS BY ARM
-set sinks {west {} north {}}
-set west_box {}
-set north_box {}
+# SINKS
+set sinks {}
 foreach iterm [$source_net getITerms] {
-  if {$iterm eq $pad_pin} {
-    continue
-  }
-  set point [location $iterm]
-  dict lappend sinks [arm $point] $iterm
-  lassign $point x y
-  set box [expr {[arm $point] eq "west" ? "west_box" : "north_box"}]
-  if {[llength [set $box]] == 0} {
-    set $box [list $x $y $x $y]
-  } else {
-    lassign [set $box] bx0 by0 bx1 by1
-    set $box [list [expr {min($bx0, $x)}] [expr {min($by0, $y)}] [expr {max($bx1, $x)}] [expr {max($by1, $y)}]]
+  if {$iterm ne $pad_pin} {
+    lappend sinks [list $iterm {*}[location $iterm]]
   }
 }
 
 # TRUNK
 # The pad sits beside hist1, so the trunk starts just east of the macros on the pad's
-# row and runs straight to the centroid of the L near the inner corner.
+# row and runs straight to the centre of the sinks, the root of the branches.
 lassign [location $pad_pin] pad_x pad_y
-set start_x $::core_x0
+set core [$block getCoreArea]
+set start_x [expr {[$core xMin] / double($dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    if {[$box yMin] <= [micron $pad_y] && [$box yMax] >= [micron $pad_y] && [$box xMin] <= [micron [expr {$::core_x0 + 1.0}]]} {
+    if {[$box yMin] <= [micron $pad_y] && [$box yMax] >= [micron $pad_y] && [$box xMin] <= [$core xMin] + $dbu} {
       set start_x [expr {max($start_x, [$box xMax] / double($dbu) + 10.0)}]
     }
   }
 }
 set start [list $start_x $pad_y]
-set root [list $centroid_x $centroid_y]
+set root [list [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}] \
+               [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]]
 set trunk_net [buffer_chain $source_net $start $start 1 clk_trunk_start]
 set trunk_net [buffer_chain $trunk_net $start $root [hops $start $root] clk_trunk]
-puts [format "cts: trunk from (%.1f, %.1f) to the L's centroid (%.1f, %.1f), %d buffers" \
+puts [format "cts: trunk from (%.1f, %.1f) to the centre of the sinks (%.1f, %.1f), %d buffers" \
   {*}$start {*}$root [llength $::clock_trunk]]
 
-# ARM TAPS
-# Each arm's tap sits at the centre of its sinks, so the tree built below it spreads
-# over the arm alone and never centres on dre_afe. Both branches have equal length.
-set tap_nets {}
-set branch_hops 1
-foreach side {west north} {
-  lassign [set ${side}_box] bx0 by0 bx1 by1
-  set tap($side) [list [expr {($bx0 + $bx1) / 2.0}] [expr {($by0 + $by1) / 2.0}]]
-  set branch_hops [expr {max($branch_hops, [hops $root $tap($side)])}]
-}
-foreach side {west north} {
-  set net [buffer_chain $trunk_net $root $tap($side) $branch_hops clk_${side}]
-  foreach iterm [dict get $sinks $side] {
-    $iterm disconnect
-    $iterm connect $net
+# The centre of a half that wraps the inner corner can fall on dre_afe or its strips.
+# Its buffer then goes to the nearer edge of the keep-out, 10 um outside it.
+proc outside_keepout {x y} {
+  lassign $::keepout kx0 ky0 kx1 ky1
+  if {$x <= $kx0 || $y >= $ky1} {
+    return [list $x $y]
   }
-  lappend tap_nets [$net getName]
-  puts [format "cts: %s arm tap at (%.1f, %.1f), %d sinks" $side {*}$tap($side) [llength [dict get $sinks $side]]]
+  if {$x - $kx0 < $ky1 - $y} {
+    return [list [expr {$kx0 - 10.0}] $y]
+  }
+  return [list $x [expr {$ky1 + 10.0}]]
 }
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set ::keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  }
+}
+
+# BRANCHES
+# Below the root the sinks are halved again and again at the median of the wider side
+# of their spread, and each half gets a buffer at its centre, CTS_BRANCH_LEVELS times.
+# Every sink then lies the same number of trunk stages below the pad, and every tap
+# serves the same number of sinks over a small area, so the trees built below the taps
+# come out alike.
+proc branch {net sinks level name} {
+  if {$level == 0} {
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend ::tap_nets [$net getName]
+    return
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  foreach side {0 1} part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+    lassign [outside_keepout $x $y] x y
+    set child [buffer_chain $net [list $x $y] [list $x $y] 1 ${name}${side}]
+    branch $child $part [expr {$level - 1}] ${name}${side}
+  }
+}
+
+set ::tap_nets {}
+branch $trunk_net $sinks $::env(CTS_BRANCH_LEVELS) clk_branch_
+puts [format "cts: %d taps below the root, %d branch levels, %.0f sinks a tap" [llength $::tap_nets] \
+  $::env(CTS_BRANCH_LEVELS) [expr {double([llength $sinks]) / [llength $::tap_nets]}]]
 
 # DIVIDER BRANCHES
 foreach {clock divider point} $dividers {
@@ -205,7 +203,7 @@ foreach {clock divider point} $dividers {
 # are first cloned at their registers, as the stock step does, and their tree is built
 # on the net ahead of the clones.
 repair_clock_inverters
-set clock_nets $tap_nets
+set clock_nets $::tap_nets
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {

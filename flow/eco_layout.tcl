@@ -39,30 +39,4 @@ foreach net_name {VDD VSS} {
 }
 puts "eco_layout: $split wide TopMetal2 straps slotted"
 
-# FILL BESIDE MACROS
-# A filler cell right beside an SRAM leaves too little P-well between its N-well and the
-# macro's (NW.b1). Fillers within 3 um of a macro go; the row keeps its rails.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
-  }
-}
-set near [expr {3 * $dbu}]
-set removed 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach macro $macros {
-    if {[$box xMin] < [$macro xMax] + $near && [$box xMax] > [$macro xMin] - $near
-        && [$box yMin] < [$macro yMax] + $near && [$box yMax] > [$macro yMin] - $near} {
-      odb::dbInst_destroy $inst
-      incr removed
-      break
-    }
-  }
-}
-puts "eco_layout: $removed fillers beside macros removed"
 write_db $::env(RESULTS_DIR)/5_route.odb

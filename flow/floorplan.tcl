@@ -104,22 +104,22 @@ set lane_right $hist_east_x
 set coef_x [on_grid [expr {($lane_left + $lane_right - $sram32_long) / 2.0}] $core_x $site_width]
 fix_macro [find_macro $block $sram32 coef] $coef_x $core_y MX
 
-# LOOK-AHEAD ROWS
-# Two rows of two across the north arm with the LMS and crossfade logic between them.
-# The upper row sits on the north edge pins down (R0), the lower row faces it pins up (MX).
-# The rows hold their place against the inner corner of the L at any core size. The east
-# pair starts 33.28 um west of the corner, and under its west end, above the strip, the
-# CIC sits next to the AFE pins. The west pair lies over the lane channel one macro
-# channel further west, and a larger core widens only the free ends of the arm.
+# LOOK-AHEAD SRAMS
+# The look-ahead SRAMs ring the LMS and crossfade logic on three sides, all pins
+# inward. look0 and look2 lie on the north edge pins down (R0), with the east one 33.28 um
+# west of the inner corner and the west one a macro channel further west. look1 and
+# look3 stand upright on the west and east core edges, pins east (R90) and west (R270),
+# centred between the strip's top and the north row. A row across the arm would block
+# Metal1 to Metal4, and Metal5 runs east-west, so nothing would cross it north-south.
 set look_east_x [on_grid [expr {$keepout_x - 33.28}] $core_x $site_width]
 set look_west_x [on_grid [expr {$look_east_x - $channel - $sram48_long}] $core_x $site_width]
-set look_channel 200.0
 set look_upper_y [on_grid [expr {$core_top - $sram_short}] $core_y $row_height]
-set look_lower_y [on_grid [expr {$look_upper_y - $look_channel - $sram_short}] $core_y $row_height]
+set look_side_y [on_grid [expr {($keepout_y + $look_upper_y - $sram48_long) / 2.0}] $core_y $row_height]
+set look_side_east_x [on_grid [expr {$core_right - $sram_short}] $core_x $site_width]
 fix_macro [find_macro $block $sram48 look0] $look_west_x $look_upper_y R0
-fix_macro [find_macro $block $sram48 look1] $look_west_x $look_lower_y MX
+fix_macro [find_macro $block $sram48 look1] $core_x $look_side_y R90
 fix_macro [find_macro $block $sram48 look2] $look_east_x $look_upper_y R0
-fix_macro [find_macro $block $sram48 look3] $look_east_x $look_lower_y MX
+fix_macro [find_macro $block $sram48 look3] $look_side_east_x $look_side_y R270
 
 # CHANNEL BLOCKAGES
 # The placer fills the 40 to 53 um gaps between macros with logic, and global routing
@@ -139,11 +139,11 @@ soft_blockage $block $hist_east_x $hist_low_top [expr {$hist_east_x + $sram_shor
 soft_blockage $block $lane_left $core_y $coef_x $coef_top
 soft_blockage $block [expr {$coef_x + $sram32_long}] $core_y $lane_right $coef_top
 soft_blockage $block $look_gap_x $look_upper_y $look_east_x [expr {$look_upper_y + $sram_short}]
-soft_blockage $block $look_gap_x $look_lower_y $look_east_x [expr {$look_lower_y + $sram_short}]
 
 # ROWS
 # cut_rows sees macros but not blockages, so rows are first cut back from the keep-out
-# by hand. Rows then stay 2 um clear of every macro, and none under 14 um is kept.
+# by hand. Rows then end SRAM_HALO um short of every macro, which keeps the cells' N-well
+# 1.8 um from the SRAMs' own (NW.b1), and none under 14 um is kept.
 set row_min_width 14.0
 set keepout_left [expr {round($keepout_x * $dbu)}]
 set keepout_top [expr {round($keepout_y * $dbu)}]
@@ -162,7 +162,7 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites [$site getWidth]
   }
 }
-cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width $row_min_width
+cut_rows -halo_width_x $::env(SRAM_HALO) -halo_width_y $::env(SRAM_HALO) -row_min_width $row_min_width
 
 # MACRO PLACER
 # ORFS calls rtl_macro_placer after this script although every macro is fixed. It counts

@@ -17,11 +17,12 @@ L_UTIL_TARGET ?= 53
 L_UTIL_TOLERANCE ?= 10
 # Each fault as name:item, the item that the check must report failed. The chain fault
 # needs a database with scan chains.
-FLOORPLAN_FAULTS ?= cell_in_strip:keepout_cells grid_in_strip:keepout_grid strap_to_pads:keepout_grid \
+FLOORPLAN_FAULTS ?= cell_in_strip:keepout_cells cell_by_sram:sram_halo grid_in_strip:keepout_grid strap_to_pads:keepout_grid \
                     afe_moved:keepout_shape \
                     sram_flipped:sram_side/hist0 wire_on_topmetal:routing_above_metal5 short_chain:scan_chains
 FAULT_DIR = $(abspath $(ORFS_WORK))/floorplan_faults
-CHECK_FLOORPLAN = L_UTIL_TARGET=$(L_UTIL_TARGET) L_UTIL_TOLERANCE=$(L_UTIL_TOLERANCE) \
+SRAM_HALO ?= $(shell awk '/^export SRAM_HALO/ { print $$4 }' $(FLOW_MK_DIR)/config.mk)
+CHECK_FLOORPLAN = L_UTIL_TARGET=$(L_UTIL_TARGET) L_UTIL_TOLERANCE=$(L_UTIL_TOLERANCE) SRAM_HALO=$(SRAM_HALO) \
                   openroad -no_init -exit -threads 4 $(FLOW_MK_DIR)/check_floorplan.tcl
 
 .PHONY: synth floorplan place util_l check_floorplan check_floorplan_faults afe_views
@@ -56,7 +57,7 @@ check_floorplan_faults:
 	  grep -q "FAIL $$item:" $(FAULT_DIR)/$$fault.log || { echo "fault $$fault: $$item not reported"; exit 1; }; \
 	done
 	@FLOORPLAN_ODB=$(PLACED_ODB) L_UTIL_TARGET=$$(( $(L_UTIL_TARGET) + 2 * $(L_UTIL_TOLERANCE) )) \
-	  L_UTIL_TOLERANCE=$(L_UTIL_TOLERANCE) openroad -no_init -exit -threads 4 $(FLOW_MK_DIR)/check_floorplan.tcl \
+	  L_UTIL_TOLERANCE=$(L_UTIL_TOLERANCE) SRAM_HALO=$(SRAM_HALO) openroad -no_init -exit -threads 4 $(FLOW_MK_DIR)/check_floorplan.tcl \
 	  > $(FAULT_DIR)/l_utilization.log 2>&1; \
 	status=$$?; \
 	grep "check_floorplan: FAIL" $(FAULT_DIR)/l_utilization.log | sed "s/^/fault l_utilization: /"; \
@@ -112,15 +113,15 @@ report_clocks:
 
 # ECO ON THE ROUTED DATABASE
 # The routed database is repaired in sessions of one corner each: at the slow corner in
-# functional mode (slew and capacitance, setup, hold), at the fast corner in shift mode
-# (hold), and at the slow corner again for the setup that routing took back, with a
-# wider margin. Each routes the changed nets again. A last step slots wide supply
-# straps and clears fillers beside the macros. The result is the eco variant's
-# 5_route.odb, which the flow finishes to 6_final and its GDS.
+# functional mode (setup, hold), at the fast corner in shift mode (hold), and at the slow
+# corner again for the setup that routing took back, with a wider margin. Every session
+# repairs slew, capacitance and fanout first, and routes the changed nets again. A last
+# step slots wide supply straps. The result is the eco variant's 5_route.odb, which the
+# flow finishes to 6_final and its GDS.
 ECO_VARIANT = eco
 ECO_RESULTS = $(abspath $(ORFS_WORK))/results/ihp-sg13g2/dre_chip/$(ECO_VARIANT)
-ECO_SETUP_MARGIN ?= 0.05
-ECO_LAST_SETUP_MARGIN ?= 0.15
+ECO_SETUP_MARGIN ?= 0.3
+ECO_LAST_SETUP_MARGIN ?= 0.35
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 20
 ECO_CAP_MARGIN ?= 20
@@ -140,8 +141,8 @@ eco: final
 	$(ECO_RUN) CORNERS=slow ECO_IN=5_eco_in ECO_OUT=5_eco_slow ECO_SDC=5_route.sdc \
 	  ECO_STEPS="design setup hold" RUN_LOG_NAME_STEM=5_4_eco_slow run
 	$(ECO_RUN) CORNERS=fast ECO_IN=5_eco_slow ECO_OUT=5_eco_fast ECO_SDC=eco_shift.sdc \
-	  ECO_STEPS="hold" RUN_LOG_NAME_STEM=5_5_eco_fast run
+	  ECO_STEPS="design hold" RUN_LOG_NAME_STEM=5_5_eco_fast run
 	$(ECO_RUN) CORNERS=slow ECO_IN=5_eco_fast ECO_OUT=5_route ECO_SDC=5_route.sdc \
-	  ECO_STEPS="setup" ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) RUN_LOG_NAME_STEM=5_6_eco_setup run
+	  ECO_STEPS="design setup" ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) RUN_LOG_NAME_STEM=5_6_eco_setup run
 	$(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco_layout.tcl RUN_LOG_NAME_STEM=5_7_eco_layout run
 	$(ECO_RUN) do-finish do-gds

@@ -188,10 +188,11 @@ update
 set mean [clock_mean clk]
 puts [format "post_cts: clk registers at %.3f ns after the tree builder" [expr {$mean * 1e9}]]
 
-# ARMS
-# The two arm trees differ in size, so the earlier arm gets delay buffers right after
-# the root. Every register below an arm, gated or not, counts to its mean.
-proc arm_of {iterm} {
+# BRANCHES
+# The trees below the taps differ a little in size and wire, so every tap whose
+# registers are early gets delay buffers ahead of it, up to the latest tap. Only the
+# ungated registers count here, since the gated branches are balanced next.
+proc tap_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
@@ -199,8 +200,11 @@ proc arm_of {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    if {[regexp {^clk_(west|north)_1$} [$inst getName] -> arm]} {
-      return $arm
+    if {[regexp "^clk_branch_(\[01\]{$::env(CTS_BRANCH_LEVELS)})_1\$" [$inst getName] -> tap]} {
+      return $tap
+    }
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      return ""
     }
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
@@ -214,18 +218,7 @@ proc arm_of {iterm} {
   return ""
 }
 
-set arms {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  set arm [arm_of $iterm]
-  if {$arm ne ""} {
-    dict lappend arms $arm $iterm
-  }
-}
-proc arm_mean {iterms} {
+proc mean_arrival {iterms} {
   set total 0.0
   set count 0
   foreach iterm $iterms {
@@ -237,18 +230,38 @@ proc arm_mean {iterms} {
   }
   return [expr {$total / $count}]
 }
-set west [arm_mean [dict get $arms west]]
-set north [arm_mean [dict get $arms north]]
-set early [expr {$west < $north ? "west" : "north"}]
-set count [expr {round(abs($west - $north) / $step)}]
-if {$count > 0} {
-  delay_pin [[$block findInst clk_${early}_1] findITerm A] $count
-  update
+
+proc tap_spread {taps} {
+  set means [lmap {tap iterms} $taps {mean_arrival $iterms}]
+  return [list [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
-puts [format "post_cts: west arm at %.3f ns, north arm at %.3f ns, %d delay buffers on the %s arm" \
-  [expr {$west * 1e9}] [expr {$north * 1e9}] $count $early]
-puts [format "post_cts: arms now at %.3f and %.3f ns" [expr {[arm_mean [dict get $arms west]] * 1e9}] \
-  [expr {[arm_mean [dict get $arms north]] * 1e9}]]
+
+set taps {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set tap [tap_of $iterm]
+  if {$tap ne ""} {
+    dict lappend taps $tap $iterm
+  }
+}
+set means [dict map {tap iterms} $taps {mean_arrival $iterms}]
+set earliest [tcl::mathfunc::min {*}[dict values $means]]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set added 0
+dict for {tap time} $means {
+  set count [expr {round(($latest - $time) / $step)}]
+  if {$count > 0} {
+    delay_pin [[$block findInst clk_branch_${tap}_1] findITerm A] $count
+    incr added $count
+  }
+}
+update
+puts [format "post_cts: %d taps from %.3f to %.3f ns, %d delay buffers ahead of the early ones" \
+  [dict size $taps] [expr {$earliest * 1e9}] [expr {$latest * 1e9}] $added]
+puts [format "post_cts: taps now from %.3f to %.3f ns" {*}[lmap time [tap_spread $taps] {expr {$time * 1e9}}]]
 set mean [clock_mean clk]
 
 # DIVIDERS

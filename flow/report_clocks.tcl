@@ -160,6 +160,76 @@ dict for {clock entries} $registers {
   }
 }
 
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set keepout [$blockage getBBox]
+  }
+}
+
+# CLOCK LEVELS
+# Cells from the clk pad to each clk register, by arm and by branch tap. A tap is the
+# last branch buffer of flow/cts.tcl above the register.
+proc clock_path {iterm} {
+  set levels 0
+  set tap ""
+  set net [$iterm getNet]
+  while {$net ne "NULL" && $levels < 64} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst getName] eq "pad_clk"} {
+      return [list $levels $tap]
+    }
+    incr levels
+    if {$tap eq "" && [regexp {^clk_branch_([01]+)_1$} [$inst getName] -> bits]} {
+      set tap $bits
+    }
+    set input ""
+    foreach pin {A CLK A1} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return [list -1 $tap]
+}
+
+set arm_levels {}
+set tap_entries {}
+foreach entry [dict get $registers clk] {
+  lassign $entry time name
+  set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+  lassign [clock_path $iterm] levels tap
+  set box [[$iterm getInst] getBBox]
+  set arm [expr {[$box yMin] >= [$keepout yMax] ? "north" : "west"}]
+  dict incr arm_levels "$arm $levels"
+  dict lappend tap_entries $tap [list $levels $time]
+}
+puts [format "report_clocks: %-6s %6s %9s" arm levels registers]
+foreach key [lsort [dict keys $arm_levels]] {
+  puts [format "report_clocks: %-6s %6d %9d" {*}$key [dict get $arm_levels $key]]
+  if {[lindex $key 1] < 0} {
+    puts "report_clocks: FAIL [dict get $arm_levels $key] clk registers not traced to the clk pad"
+    set failed 1
+  }
+}
+puts [format "report_clocks: %-10s %9s %10s %10s %9s %9s" tap registers min_levels max_levels mean_ns max_ns]
+foreach tap [lsort [dict keys $tap_entries]] {
+  set entries [dict get $tap_entries $tap]
+  set levels [lmap entry $entries {lindex $entry 0}]
+  set times [lmap entry $entries {lindex $entry 1}]
+  puts [format "report_clocks: %-10s %9d %10d %10d %9.3f %9.3f" [expr {$tap eq "" ? "none" : $tap}] [llength $entries] \
+    [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
+}
+
 # SRAM CLOCK OFFSET
 # The offset is how much earlier an SRAM clock pin sees clk than the mean of the clk
 # registers. It must lie between 0 and the stated maximum.
@@ -189,11 +259,6 @@ foreach name [lsort [dict keys $srams]] {
 # hold no more buffers for its area than the L as a whole.
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(100.0 * $dbu)}]
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set keepout [$blockage getBBox]
-  }
-}
 set core [$block getCoreArea]
 set inside 0
 set near 0

@@ -6,6 +6,7 @@ FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 SIGNOFF_TIMES = build/signoff/times.txt
 TIMED = /usr/bin/time -a -o $(abspath $(SIGNOFF_TIMES)) -f "%e s %C"
 SUPPLY_V = 1.2
+SIGNOFF_CORES ?= 14
 DIE_SIDE ?= $(shell awk '/^export DIE_SIDE/ { print $$4 }' $(FLOW_MK_DIR)/config.mk)
 
 .PHONY: signoff signoff_run report_ir report_ir_fault ir_map report_clocks_final scan_sim_final
@@ -17,13 +18,16 @@ signoff:
 	$(TIMED) $(MAKE) gds
 	$(TIMED) $(MAKE) views
 	$(TIMED) $(MAKE) signoff_run
-	$(TIMED) $(MAKE) report_ir report_ir_fault ir_map report_clocks_final scan_sim_final
-	cat $(SIGNOFF_TIMES)
+	$(TIMED) $(MAKE) -k $(OWN_REPORTS); status=$$?; cat $(SIGNOFF_TIMES); exit $$status
+
+# Each own report runs whatever another one gives, and make fails at the end on any miss.
+OWN_REPORTS = report_ir report_ir_fault ir_map report_clocks_final scan_sim_final ir_report ir_report_fault \
+              sta_ir unit_power unit_picture
 
 # signoff exits 0 on OPEN and 1 on FAIL. The own reports run either way, and make stops
 # afterwards on a failed verdict.
 signoff_run:
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) > build/signoff/dre_chip.log 2>&1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) > build/signoff/dre_chip.log 2>&1; \
 	status=$$?; tail -40 build/signoff/dre_chip.log; echo "signoff exit $$status" > build/signoff/dre_chip.status
 
 # STATIC IR DROP

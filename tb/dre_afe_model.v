@@ -39,6 +39,7 @@ always @(posedge mclk) begin
   end
   #1;
   codes = word & code_mask;
+  dre_tb_pkg::afe_codes = codes;
 end
 
 assign data_high = codes[15:0];

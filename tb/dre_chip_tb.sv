@@ -25,6 +25,8 @@ localparam int PROG_DEPTH = 4096;
 localparam int WORD_DEPTH = 4096;
 localparam int STIM_DEPTH = 1 << 18;
 localparam int EXP_DEPTH = 1 << 15;
+localparam int MARK_DEPTH = 1 << 16;
+localparam int MARK_WORDS = 9;
 localparam int MAX_ERRORS = 12;
 localparam int STATUS_ADDR = 8;
 localparam real SCLK_HALF_NS = 25.0;
@@ -82,6 +84,8 @@ logic [159:0] program_memory [0:PROG_DEPTH-1];
 logic [63:0] word_memory [0:WORD_DEPTH-1];
 logic [31:0] stim_memory [0:STIM_DEPTH-1];
 logic [31:0] expected_memory [0:EXP_DEPTH-1];
+logic [31:0] mark_memory [0:MARK_DEPTH-1];
+logic marks_loaded = 1'b0;
 
 string test_name;
 logic verbose = 1'b0;
@@ -230,15 +234,42 @@ int segment_frames = 0;
 int segment_checked = 0;
 
 // STIMULUS
-int activity_min_permille = -1;
+int activity_min_permille = -1;   // set by the power-virus run
 longint activity_samples = 0;
 longint activity_flips [0:31];
-logic [31:0] last_word = 32'h0;
+logic [31:0] last_codes = 32'h0;
+logic codes_due = 1'b0;           // the AFE pins carry a segment word
+logic [7:0] off_scale = 8'h0;
 
 initial begin
   for (int b = 0; b < 32; b++)
     activity_flips[b] = 0;
 end
+
+function automatic string path_name(input int path);
+  string gain;
+  gain = path < 4 ? "high" : "low";
+  return $sformatf("%s-gain path of channel %0d", gain, path % 4);
+endfunction
+
+// The power virus holds every path at full scale, two-level codes 7 and -8, at the AFE pins.
+task automatic sample_afe_pins();
+  logic [31:0] codes;
+  logic [3:0] code;
+  codes = dre_tb_pkg::afe_codes;
+  activity_samples++;
+  for (int b = 0; b < 32; b++)
+    activity_flips[b] += longint'(codes[b] ^ last_codes[b]);
+  last_codes = codes;
+  for (int p = 0; p < 8; p++) begin
+    code = codes[4 * p +: 4];
+    if (code !== 4'h7 && code !== 4'h8 && !off_scale[p]) begin
+      off_scale[p] = 1'b1;
+      error($sformatf("AFE %s presents code %h, not full scale (enable %b, reset %b)", path_name(p), code,
+                      dre_tb_pkg::afe_enable, dre_tb_pkg::afe_reset));
+    end
+  end
+endtask
 
 // The next word goes to the package half a modulator period before the
 // mclk rising edge that presents it, away from both AFE edges.
@@ -257,12 +288,13 @@ always @(negedge clk) begin
         sample = 0;
         frame = frame + 1;
       end
+      // The AFE has presented the previous word since the last mclk rising edge.
+      if (codes_due && activity_min_permille >= 0)
+        sample_afe_pins();
+      codes_due = 1'b0;
       if (segment_active && frame >= segment_base && frame < segment_base + segment_frames) begin
         word = stim_memory[(segment_offset + int'(frame - segment_base)) * SAMPLES + sample];
-        activity_samples++;
-        for (int b = 0; b < 32; b++)
-          activity_flips[b] += longint'(word[b] ^ last_word[b]);
-        last_word = word;
+        codes_due = 1'b1;
       end
       dre_tb_pkg::afe_word = word;
     end
@@ -298,6 +330,91 @@ always @(negedge clk) begin
   end
   afe_controls_last = controls;
 end
+
+// CROSSFADES AND LMS
+// The marks give, for every checked frame, each slot as it would be without a crossfade
+// and as it would be with the weights that the channel had when its last crossfade ended.
+// A slot that differs from the first is crossfading, and one that differs from the second
+// as well shows that the weights moved in between.
+int look_frames = 0;
+int crossfades_wanted = 0;
+int marked_frames = 0;
+int crossfade_starts [$];
+logic [3:0] fading = 4'h0;
+logic [3:0] weights_shown = 4'h0;
+int fade_start [0:3];
+int fades_checked = 0;
+
+function automatic int mark_index(input longint frame);
+  return 2 + (segment_offset + int'(frame - segment_base)) * MARK_WORDS;
+endfunction
+
+task automatic end_fade(input int c, input int frame);
+  fades_checked++;
+  if (!weights_shown[c])
+    error($sformatf("channel %0d crossfades in marked frames %0d to %0d with unchanged LMS weights",
+                    c, fade_start[c], frame - 1));
+  fading[c] = 1'b0;
+endtask
+
+task automatic mark_frame(input longint frame, input logic [127:0] bits);
+  logic [31:0] slot;
+  int index;
+  int marked;
+  index = mark_index(frame);
+  marked = segment_offset + int'(frame - segment_base);
+  marked_frames = marked + 1;
+  for (int c = 0; c < 4; c++) begin
+    slot = bits[127 - 32 * c -: 32];
+    if (slot !== mark_memory[index + c]) begin
+      if (!fading[c]) begin
+        fading[c] = 1'b1;
+        weights_shown[c] = 1'b0;
+        fade_start[c] = marked;
+        crossfade_starts.push_back(marked);
+      end
+      if (slot !== mark_memory[index + 4 + c])
+        weights_shown[c] = 1'b1;
+    end
+    else if (fading[c]) begin
+      end_fade(c, marked);
+    end
+  end
+endtask
+
+// Pairs are first read L frames into a segment, so the first crossfade may come up to 2L
+// frames in; after it, every L frames hold a start.
+task automatic check_crossfades(input string marks_file);
+  int gap;
+  int longest;
+  if (activity_min_permille < 0 && !marks_loaded)
+    return;
+  if (!marks_loaded) begin
+    error($sformatf("power-virus run without its marks, %s is missing", marks_file));
+    return;
+  end
+  for (int c = 0; c < 4; c++)
+    if (fading[c])
+      end_fade(c, marked_frames);
+  if (crossfade_starts.size() > 0 && crossfade_starts[0] > 2 * look_frames)
+    error($sformatf("first crossfade start at marked frame %0d, later than 2L = %0d", crossfade_starts[0],
+                    2 * look_frames));
+  longest = 0;
+  for (int k = 1; k < crossfade_starts.size(); k++) begin
+    gap = crossfade_starts[k] - crossfade_starts[k - 1];
+    longest = gap > longest ? gap : longest;
+    if (gap > look_frames)
+      error($sformatf("crossfade start at marked frame %0d comes %0d frames after the one before, L = %0d",
+                      crossfade_starts[k], gap, look_frames));
+  end
+  if (crossfade_starts.size() > 0 && marked_frames - crossfade_starts[$] > look_frames)
+    error($sformatf("no crossfade start in the last %0d frames, L = %0d", marked_frames - crossfade_starts[$],
+                    look_frames));
+  $display("crossfades: %0d starts in %0d frames, longest gap %0d frames against L = %0d, %0d checked for LMS motion",
+           crossfade_starts.size(), marked_frames, longest, look_frames, fades_checked);
+  if (crossfade_starts.size() < crossfades_wanted)
+    error($sformatf("%0d crossfade starts, %0d wanted", crossfade_starts.size(), crossfades_wanted));
+endtask
 
 // TDM RECEIVER
 logic fsync_seen = 1'b0;
@@ -352,6 +469,8 @@ task automatic check_frame(input longint frame, input logic [127:0] bits, input 
       error($sformatf("frame %0d outside a segment, tdm_ovl: expected 0000, got %b", frame, ovl));
   end
   if (model) begin
+    if (marks_loaded)
+      mark_frame(frame, bits);
     frames_model++;
     segment_checked = int'(frame - segment_base) + 1;
     if (bits != 128'h0)
@@ -636,11 +755,15 @@ task automatic check_activity();
       bit_index = b;
     end
   end
-  $display("stimulus activity: %0d samples, least toggled AFE bit %0d with %0d toggles",
+  $display("AFE pin activity: %0d samples, least toggled bit %0d with %0d toggles",
            activity_samples, bit_index, least);
-  if (activity_samples == 0 || least * 1000 < longint'(activity_min_permille) * activity_samples)
-    error($sformatf("AFE stimulus bit %0d toggles %0d times in %0d samples, under %0d per mille",
-                    bit_index, least, activity_samples, activity_min_permille));
+  if (activity_samples == 0)
+    error("no AFE pin sample in the segment");
+  for (int b = 0; b < 32; b++) begin
+    if (activity_flips[b] * 1000 < longint'(activity_min_permille) * activity_samples)
+      error($sformatf("AFE pin bit %0d (%s) toggles %0d times in %0d samples, under %0d per mille", b,
+                      path_name(b / 4), activity_flips[b], activity_samples, activity_min_permille));
+  end
 endtask
 
 task automatic run_program();
@@ -751,26 +874,36 @@ endfunction
 
 initial begin
   string base;
+  string vector_dir;
   if (!$value$plusargs("test=%s", test_name)) begin
     error("no +test= given");
     finish_run();
   end
-  base = {"tb/vectors/", test_name};
+  if (!$value$plusargs("vectors=%s", vector_dir))
+    vector_dir = "tb/vectors";
+  base = {vector_dir, "/", test_name};
   verbose = $test$plusargs("verbose");
   if (!readable({base, "_prog.hex"}) || !readable({base, "_words.hex"}) || !readable({base, "_stim.hex"})
       || !readable({base, "_exp.hex"})) begin
-    error($sformatf("vectors of test %s not found under tb/vectors", test_name));
+    error($sformatf("vectors of test %s not found under %s", test_name, vector_dir));
     finish_run();
   end
   $readmemh({base, "_prog.hex"}, program_memory);
   $readmemh({base, "_words.hex"}, word_memory);
   $readmemh({base, "_stim.hex"}, stim_memory);
   $readmemh({base, "_exp.hex"}, expected_memory);
+  if (readable({base, "_marks.hex"})) begin
+    $readmemh({base, "_marks.hex"}, mark_memory);
+    look_frames = int'(mark_memory[0]);
+    crossfades_wanted = int'(mark_memory[1]);
+    marks_loaded = 1'b1;
+  end
   $display("test %s, clk period %0.3f ns", test_name, period_ns);
 
   run_program();
   end_segment();
   check_activity();
+  check_crossfades({base, "_marks.hex"});
   if (frames_model == 0)
     error("no frame was checked against the model");
   finish_run();

@@ -1,6 +1,7 @@
 PYTHON ?= python3
 TB_BUILD ?= build/tb
 TB_TESTS ?= workload reset_pin reset_soft coef_burst bist clip_tones crossfade_12k burst_l39 quiet_lms step_neg lms_20k settings
+TB_VIRUS ?= workload
 TB_PERIOD_NS ?= 7.398
 TB_THREADS ?= 4
 
@@ -19,8 +20,11 @@ TB_CASES := $(wildcard tests/cases/*.json)
 .PHONY: vectors bench
 
 # VECTORS
-vectors: $(TB_CASES) model/gen_vectors.py model/dre_model.py model/coefficients.py
-	$(PYTHON) model/gen_vectors.py
+# Only the bench runs get vectors here. The power-virus runs also get the marks that the
+# bench checks crossfades and LMS motion against.
+vectors: $(TB_CASES) model/gen_vectors.py model/dre_model.py model/coefficients.py tb/workload_marks.py
+	$(PYTHON) model/gen_vectors.py $(TB_TESTS)
+	$(PYTHON) tb/workload_marks.py $(TB_VIRUS)
 
 # BUILD
 # Verilator drives the delayed nets of $$setuphold but not those of $$recrem, so

@@ -44,6 +44,19 @@ switch $::env(FAULT) {
     $inst setPlacementStatus FIRM
     puts "fault: u_afe moved 40 um west"
   }
+  cell_by_sram {
+    # One placed cell moves to 1.9 um east of hist0, halfway up it.
+    set sram [[$block findInst u_core/hist0/macro] getBBox]
+    set x [expr {[$sram xMax] + round(1.9 * $dbu)}]
+    set y [expr {([$sram yMin] + [$sram yMax]) / 2}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setLocation $x $y
+        puts "fault: [$inst getName] moved to ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+        break
+      }
+    }
+  }
   sram_flipped {
     # hist0 turns its pins to the core's west edge.
     set inst [$block findInst u_core/hist0/macro]
