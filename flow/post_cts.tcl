@@ -264,20 +264,6 @@ puts [format "post_cts: %d taps from %.3f to %.3f ns, %d delay buffers ahead of 
 puts [format "post_cts: taps now from %.3f to %.3f ns" {*}[lmap time [tap_spread $taps] {expr {$time * 1e9}}]]
 set mean [clock_mean clk]
 
-# DIVIDERS
-# Each divider has its own branch from the root, which brings the divided clock's
-# registers to or before the mean of the clk registers. Delay buffers ahead of the
-# divider take up an early divided clock, so that crossings see no offset.
-foreach {name divider} $divided {
-  set error [expr {[clock_mean $name] - $mean}]
-  if {$error < -$tolerance} {
-    delay_pin [$divider findITerm CLK] [expr {round(-$error / $step)}]
-    update
-  }
-  puts [format "post_cts: %s registers at %.3f ns, %.3f ns before delay buffers" $name \
-    [expr {[clock_mean $name] * 1e9}] [expr {($mean + $error) * 1e9}]]
-}
-
 # GATED BRANCHES
 # The tree builder balances gated branches against the free ones only coarsely. A gate
 # whose registers are early gets delay buffers ahead of its clock pin, and one whose
@@ -322,6 +308,22 @@ foreach pass {1 2 3} {
     }
   }
   update
+}
+
+# DIVIDERS
+# Each divider has its own branch from the root, which brings the divided clock's
+# registers to or before the mean of the clk registers. Delay buffers ahead of the
+# divider take up an early divided clock, so that crossings see no offset. They come
+# after the gated branches, which move the mean.
+set mean [clock_mean clk]
+foreach {name divider} $divided {
+  set error [expr {[clock_mean $name] - $mean}]
+  if {$error < -$tolerance} {
+    delay_pin [$divider findITerm CLK] [expr {round(-$error / $step)}]
+    update
+  }
+  puts [format "post_cts: %s registers at %.3f ns, %.3f ns before delay buffers" $name \
+    [expr {[clock_mean $name] * 1e9}] [expr {($mean + $error) * 1e9}]]
 }
 
 # TEST CLOCK INPUTS
