@@ -20,6 +20,8 @@ include flow/ir.mk
 include flow/unit_power.mk
 include flow/handoff.mk
 include flow/picture.mk
+include flow/check_views.mk
+include tests/bist/bist.mk
 
 # TESTS
 test: model-test function xcheck

@@ -31,7 +31,7 @@ else
 $(error HANDOFF_PARASITICS must be extract or estimate, not $(HANDOFF_PARASITICS))
 endif
 
-HANDOFF_VIEWS = $(HANDOFF_DIR)/dre_chip.lef \
+HANDOFF_VIEWS = $(HANDOFF_DIR)/dre_chip.lef $(HANDOFF_DIR)/pad_order.csv \
                 $(HANDOFF_DIR)/dre_chip.v $(HANDOFF_DIR)/dre_chip_pg.v \
                 $(if $(HANDOFF_SPEF),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dre_chip_$(corner).spef)) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dre_chip_$(corner)_$(HANDOFF_MODEL_MODE).lib) \
@@ -73,3 +73,8 @@ $(HANDOFF_DIR)/dre_chip_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_SDC_SPEF) \
 $(HANDOFF_DIR)/dre_chip.gds: $(HANDOFF_GDS)
 	mkdir -p $(@D)
 	cp $< $@
+
+$(HANDOFF_DIR)/pad_order.csv: $(HANDOFF_ODB) $(FLOW_MK_DIR)/pad_order.tcl | $(HANDOFF_DIR)/logs
+	@PAD_ORDER_ODB=$(HANDOFF_ODB) PAD_ORDER_CSV=$@ openroad -no_init -exit -threads 4 $(FLOW_MK_DIR)/pad_order.tcl \
+	  > $(HANDOFF_LOG).log 2>&1 || { tail -n 20 $(HANDOFF_LOG).log; echo "views: $(notdir $@) failed, log in $(HANDOFF_LOG).log"; exit 1; }
+	@grep -h '^pad_order:' $(HANDOFF_LOG).log

@@ -129,9 +129,9 @@ switch $view {
   }
 
   netlist {
-    # The plain netlist leaves out the cells that 6_final.v leaves out: fillers, taps,
-    # antenna diodes and cells with neither a signal pin nor a Liberty cell. The one
-    # with supplies keeps every cell for LVS.
+    # The plain netlist leaves out fillers, taps and cells with neither a signal pin nor
+    # a Liberty cell. Antenna diodes stay, since the SPEF names their pins. The one with
+    # supplies keeps every cell for LVS.
     foreach lib [corner_libs typ] {
       read_liberty $lib
     }
@@ -148,7 +148,7 @@ switch $view {
             break
           }
         }
-        if {[regexp {^(COVER|RING|PAD_SPACER|CORE_FEEDTHROUGH|CORE_SPACER|CORE_ANTENNACELL|CORE_WELLTAP|ENDCAP)} $type]
+        if {[regexp {^(COVER|RING|PAD_SPACER|CORE_FEEDTHROUGH|CORE_SPACER|CORE_WELLTAP|ENDCAP)} $type]
             || (!$signal && [get_lib_cells -quiet */$name] eq "")} {
           lappend physical $name
         }
