@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/gds.mk
 include flow/signoff.mk
 include flow/ir.mk
+include flow/targets.mk
 include flow/unit_power.mk
 include flow/handoff.mk
 include flow/picture.mk

@@ -22,7 +22,7 @@ signoff:
 
 # Each own report runs whatever another one gives, and make fails at the end on any miss.
 OWN_REPORTS = report_ir report_ir_fault ir_map report_clocks_final scan_sim_final ir_report ir_report_fault \
-              sta_ir unit_power unit_picture check_views
+              sta_ir unit_power unit_picture check_views report_targets
 
 # signoff exits 0 on OPEN and 1 on FAIL. The own reports run either way, and make stops
 # afterwards on a failed verdict.
