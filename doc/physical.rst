@@ -467,31 +467,16 @@ whole 880 um to the corner drops no more than an outer strap of half the
 length. The dense zones use
 34% of each TopMetal layer, the outer zones 8%.
 
-We compared the zoned grid with a uniform grid of 4 um straps at 95 um at
-the trial outline (2,520 um die, zones 380 um from the corner) on the placed
-stand-in core (run ``trial-standin`` below, 34.3 mW at the typical
-corner with an input activity of 0.2), fed only at the straps of the twelve
-supply pads.
+The specification's limit is 2% at 1.25 times the power-virus power, which
+signoff's ``ir`` check takes as 1.6% at the power itself, and 1.5% at 1.25
+times at any clock buffer or clock gate. On the final database the grid
+gives:
 
-.. list-table::
-   :header-rows: 1
+IR_TABLE
 
-   * - grid
-     - worst VDD drop
-     - worst VSS drop
-     - where
-   * - uniform, 4 um at 95 um
-     - 4.86 mV (0.40%)
-     - 6.67 mV (0.56%)
-     - west arm along the strip, and the inner corner
-   * - zoned (as built)
-     - 2.47 mV (0.21%)
-     - 2.15 mV (0.18%)
-     - spread over both arms, none at the corner
-
-The specification's limit is 1.6% at 1.25 times the power-virus power. The
-zoned grid leaves room for the full core's power, which the stand-in does not
-reach.
+The full report, with the drop by region and at each SRAM's supply pins, is
+``runs/ir_report.rst`` (``make ir_report``), and the maps are
+``runs/ir_vdd.png`` and ``runs/ir_vss.png``.
 
 AFE views
 ---------
@@ -730,7 +715,8 @@ places and connects itself.
   below each tap and puts delay buffers ahead of the early taps, up to the
   latest one. It then brings the divided clocks and the gated branches to the
   mean of the ``clk`` registers, balances the test inputs of the clock muxes,
-  and hangs each SRAM clock gate where its SRAM sees ``clk`` 0.35 ns early.
+  and hangs each SRAM clock gate where its SRAM sees ``clk`` 0.3 ns early at
+  placement, which routing turns into 0.35 to 0.45 ns.
 
 The specification allows 0.6 ns of skew and 3.5 ns of insertion delay at the
 slow corner. We aim at 0.5 ns and 3.2 ns on the final database, because the

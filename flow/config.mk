@@ -88,7 +88,9 @@ export CTS_BUF_DISTANCE = 100
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE := $(SDC_FILE)
-export SRAM_CLOCK_OFFSET = 0.35
+# The SRAM clock gates are hung 0.3 ns early at placement. Routing moved the SRAM pins
+# another 0.06 to 0.11 ns ahead of the registers, and the plan allows 0.5 ns.
+export SRAM_CLOCK_OFFSET = 0.3
 export CTS_BALANCE_BUFFER = sg13g2_buf_2
 export CTS_BALANCE_STEP = 0.12
 export CTS_BALANCE_TOLERANCE = 0.08

@@ -400,6 +400,30 @@ foreach name $::sram_gates {
     }
   }
 }
+
+# The gate drives the SRAM's clock pins on its own, and placed by its enable logic it
+# stood up to 480 um away (0.71 ns of slew at look1 against 0.6). It goes 8 um in
+# front of the A_CLK pin instead.
+dict for {name pins} $srams {
+  set sram_pin [lindex $pins 1]
+  set pin [$sram_pin getBBox]
+  set macro [[$sram_pin getInst] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set gap [expr {round(8.0 * $dbu)}]
+  set sides [list [expr {$x - [$macro xMin]}] west [expr {[$macro xMax] - $x}] east \
+                  [expr {$y - [$macro yMin]}] south [expr {[$macro yMax] - $y}] north]
+  switch [lindex [lsort -stride 2 -integer -index 0 $sides] 1] {
+    west { set x [expr {[$macro xMin] - $gap}] }
+    east { set x [expr {[$macro xMax] + $gap}] }
+    south { set y [expr {[$macro yMin] - $gap}] }
+    north { set y [expr {[$macro yMax] + $gap}] }
+  }
+  set gate [$block findInst $name]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+update
 dict for {name pins} $srams {
   hang [lindex $pins 0] $target $::env(CTS_SRAM_REACH)
 }

@@ -225,7 +225,8 @@ foreach tap [lsort [dict keys $tap_entries]] {
   set entries [dict get $tap_entries $tap]
   set levels [lmap entry $entries {lindex $entry 0}]
   set times [lmap entry $entries {lindex $entry 1}]
-  puts [format "report_clocks: %-10s %9d %10d %10d %9.3f %9.3f" [expr {$tap eq "" ? "none" : $tap}] [llength $entries] \
+  set label [expr {$tap eq "" ? "none" : "tap_$tap"}]
+  puts [format "report_clocks: %-10s %9d %10d %10d %9.3f %9.3f" $label [llength $entries] \
     [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] \
     [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
 }
