@@ -110,10 +110,50 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental
 
 # ROUTING
-# Nothing is routed again when the repair changed nothing.
+# Nothing is routed again when the repair changed nothing. Incremental global routing
+# gave some nets whose wires were taken off no new guide, and detailed routing then
+# left them open, so each such net is connected again within a second incremental
+# round, which makes it dirty, and routed. The bond-pad nets have no wire by design.
+proc open_nets {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set bond 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
+        set bond 1
+      }
+    }
+    if {!$bond} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 if {$rerouted > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt \
     -droute_end_iter 64 -or_seed $::env(OR_SEED) -verbose 1
+  for {set round 1} {$round <= 3 && [llength [open_nets $block]] > 0} {incr round} {
+    set open [open_nets $block]
+    puts "eco: [llength $open] nets without wires after routing, round $round: [lmap net [lrange $open 0 9] {$net getName}]"
+    global_route -start_incremental
+    foreach net $open {
+      set iterm [lindex [$net getITerms] end]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt \
+      -droute_end_iter 64 -or_seed $::env(OR_SEED) -verbose 1
+  }
+  set open [open_nets $block]
+  if {[llength $open] > 0} {
+    puts "eco: WARNING [llength $open] nets left without wires: [lmap net [lrange $open 0 9] {$net getName}]"
+  }
   repair_antennas -iterations $::env(ANTENNA_REPAIR_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
   if {[check_antennas]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt \

@@ -330,8 +330,9 @@ foreach {name divider} $divided {
 # In test mode every clock mux passes clk from its second input, and the registers
 # behind it must then come out at the mean of the clk registers too, or the scan
 # chain steps between them miss hold. Each mux is switched to that input for the
-# measurement, and an early one gets delay buffers ahead of the input. Only the test
-# path changes. The divided clocks are taken out for the measurement, since a clock
+# measurement. An early one gets delay buffers ahead of the input, and a late one has
+# the input moved up the tree, at or before the arrival it needs. Only the test path
+# changes. The divided clocks are taken out for the measurement, since a clock
 # defined at a mux output stops clk there, and the SDC read below defines them again.
 set generated {}
 foreach clock [all_clocks] {
@@ -374,14 +375,18 @@ dict for {name registers} $muxes {
   }
   set error [expr {$total / $count - $mean}]
   set buffers 0
+  set test_input [$mux findITerm A1]
   if {$error < -$tolerance} {
     set buffers [expr {round(-$error / $step)}]
-    delay_pin [$mux findITerm A1] $buffers
+    delay_pin $test_input $buffers
+    update
+  } elseif {$error > $tolerance} {
+    hang $test_input [expr {[driver_arrival [$test_input getNet]] - $error}] $::env(CTS_HANG_REACH) 1
     update
   }
   set_case_analysis 0 $select
-  puts [format "post_cts: %s in test mode %.3f ns from the clk mean, %d delay buffers" $name \
-    [expr {$error * 1e9}] $buffers]
+  puts [format "post_cts: %s in test mode %.3f ns from the clk mean, %d delay buffers, test input on %s" $name \
+    [expr {$error * 1e9}] $buffers [[$test_input getNet] getName]]
 }
 
 # SRAM CLOCKS
