@@ -26,3 +26,15 @@ unit_picture:
 unit_picture_fault: unit_picture
 	PYTHON_EXE=$(PYTHON_EXE) PICTURE_SCRIPT=$(PICTURE_MK_DIR)/unit_picture.py DUMP_SCRIPT=$(PICTURE_MK_DIR)/unit_picture.tcl \
 	  sh $(PROJECT_DIR)/tests/cases/unit_picture_faults.sh $(UNIT_PICTURE_BOXES) $(dir $(UNIT_PICTURE_PNG))unit_picture_faults
+
+# ROUTED LAYOUT
+ROUTED_PICTURE_ODB ?= $(ECO_RESULTS)/6_final.odb
+ROUTED_PICTURE_PNG ?= build/routed_final.png
+
+.PHONY: routed_picture
+
+routed_picture:
+	mkdir -p $(dir $(ROUTED_PICTURE_PNG))
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$(ROUTED_PICTURE_ODB) PNG_FILE=$(ROUTED_PICTURE_PNG) \
+	  openroad -gui -no_init $(PROJECT_DIR)/flow/picture.tcl > $(ROUTED_PICTURE_PNG).log 2>&1
+	test -s $(ROUTED_PICTURE_PNG)
