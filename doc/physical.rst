@@ -769,8 +769,8 @@ make targets, which run ORFS in ``build/orfs``.
    * - ``check_floorplan``
      - ``flow/check_floorplan.tcl`` on the placed database
    * - ``check_floorplan_faults``
-     - the check on six broken copies and with a wrong target, each of which
-       must fail
+     - the check on eight broken copies and with a wrong target, each of
+       which must fail
    * - ``afe_views``
      - the AFE's LEF and Liberty views
 
@@ -812,6 +812,8 @@ target and tolerance (percentage points) come from ``FLOORPLAN_ODB``,
        is not ``u_afe`` with a 40 um strip along its west and north edges
    * - ``keepout_cells``
      - a placed cell overlaps the AFE or a strip
+   * - ``sram_halo``
+     - a cell or filler stands within ``SRAM_HALO`` (3 um) of an SRAM
    * - ``keepout_grid``
      - a VDD or VSS shape lies on the AFE, a strip, or between the AFE and its
        south or east pads
@@ -827,12 +829,14 @@ target and tolerance (percentage points) come from ``FLOORPLAN_ODB``,
        lies above it
    * - ``scan_chains``
      - the chains from ``scan_in[3:0]`` to ``scan_out[3:0]``, where present,
-       differ in length or cannot be traced
+       differ in length, cannot be traced, or leave a scan flop off every
+       chain
 
 ``tests/cases/floorplan_faults.tcl`` breaks a copy of the placed database in
-one way each: a cell in the west strip, a VDD strap in the north strip,
-``u_afe`` moved 40 um west, ``hist0`` turned to R270, a signal wire on TopMetal1, and a scan chain one
-flop short. ``check_floorplan_faults`` also runs the check with a target two
+one way each: a cell in the west strip, a cell 1.9 um east of ``hist0``, a
+VDD strap in the north strip, a VSS strap from the south pads to the AFE,
+``u_afe`` moved 40 um west, ``hist0`` turned to R270, a signal wire on
+TopMetal1, and a scan chain one flop short. ``check_floorplan_faults`` also runs the check with a target two
 tolerances away.
 
 Trial runs

@@ -51,6 +51,50 @@ and 202 buffers brought them to 2.765 to 2.899 ns. The dividers were then
 balanced to a mean that the gated branches had not yet moved, which left
 ``mod_clk`` 0.33 ns late; they now come after the gated branches.
 
+Preview run
+-----------
+
+``make signoff`` in the working checkout at ``0d4d118``, reusing its placement
+and tree, showed the new floorplan and tree at work before the closing run
+(its database is not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass (``f59ae4f``)
+     - preview
+   * - func setup, slow, before the ECO / after
+     - -1.098 / -0.060 ns
+     - +0.266 / +0.263 ns
+   * - clk skew / insertion, slow, before the ECO
+     - 0.583 / 3.185 ns
+     - 0.454 / 2.916 ns
+   * - stages from the pad to a clk register
+     - 15 to 19
+     - 13 to 16
+   * - global-route overflow
+     - 0
+     - 0
+
+It also found three faults, each fixed before the closing run:
+
+* ``look1``'s clock pins had 0.71 ns of slew against 0.595. Its SRAM clock
+  gate (``sg13g2_slgcp_1``) stood 480 um away beside its enable logic.
+  ``flow/post_cts.tcl`` now places every SRAM clock gate 8 um in front of its
+  SRAM's ``A_CLK`` pin.
+* Seven nets were open (signoff ``routing`` and ``lvs``). Each ECO session
+  took the wires off the nets whose pins had changed, and incremental global
+  routing gave some of them no guide, so detailed routing left them without
+  wires (2, then 14, then 7 nets after the three sessions). ``flow/eco.tcl``
+  now finds such nets after routing, connects one pin of each again inside a
+  second incremental round, which marks it for the global router, and routes
+  again. On the preview's database that routed all seven with no violation.
+* In shift mode the ``mod_clk`` registers came 1.6 ns after the ``clk`` mean
+  through the clock mux's test input, and signoff's port skew was 1.484 ns
+  against 1.2. The test-input balancing only delayed early muxes. A late
+  test input is now moved up the tree.
+
 The closing run
 ---------------
 
