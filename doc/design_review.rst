@@ -248,7 +248,9 @@ those changes from the requirements and the changed physical plan alone.
        to that of the whole L.
      - ``flow/report_clocks.tcl`` (no buffer on the keep-out, band density at
        most twice the L's); clock-cell IR in ``flow/report_ir.tcl`` and
-       ``flow/ir_report.py`` (1.5% at 1.25x)
+       ``flow/ir_report.py`` (1.5% at 1.25x). Closing run: no clock buffer
+       on the keep-out, 542 against 776 buffers per mm2 (passes); clock-cell
+       IR in ``runs/ir_report.rst``
    * - DR-25
      - ``look1`` and ``look3`` stand upright, so their Metal4 stripes run
        east-west. A Metal5 macro grid would run along them, or take the
@@ -256,7 +258,10 @@ those changes from the requirements and the changed physical plan alone.
      - high
      - ``flow/pdn.tcl`` picks the upright grid (TopMetal1 straps, stacked vias)
        by orientation, and Metal5 over upright SRAMs is left to signals.
-     - the flow's ``check_power_grid``; signoff ``grid``, ``lvs`` and ``ir``
+     - the flow's ``check_power_grid``; ``sram_supply`` in
+       ``flow/check_floorplan.tcl`` (152 of 152 stripes of each look-ahead
+       SRAM reached); signoff ``grid``, ``lvs`` and ``ir`` (pass, closing
+       run)
    * - DR-26
      - The centre of a half that wraps the corner lies on the AFE, and
        legalization may move its buffer far, with wires across the strips.
@@ -264,7 +269,7 @@ those changes from the requirements and the changed physical plan alone.
      - Such a buffer is placed 10 um outside the nearer keep-out edge
        (``flow/cts.tcl``).
      - ``flow/check_floorplan.tcl`` (no cell on the keep-out) and
-       ``flow/report_clocks.tcl``
+       ``flow/report_clocks.tcl`` (pass, closing run)
    * - DR-27
      - Taps are balanced once, at the slow corner before routing, and drift
        apart at the fast corner and after routing and the ECO.
@@ -272,24 +277,24 @@ those changes from the requirements and the changed physical plan alone.
      - Per-tap arrivals are reported on the final database with the flow's
        SPEF.
      - ``flow/report_clocks.tcl`` tap table, skew 0.6 ns and insertion
-       3.5 ns on the final database; hold at every corner in signoff
-       ``slack``
+       3.5 ns on the final database (0.464 and 2.946 ns, closing run); hold
+       at every corner in signoff ``slack`` (passes)
    * - DR-28
      - Cuts through the lane channel and the inner corner leave one-cycle
        loops (CIC integrator, MAC accumulators) with little common clock
        path, so 5% OCV costs them setup.
      - medium
      - Setup is repaired with a 0.3 ns margin after the tree and in the ECO.
-     - signoff ``slack`` setup at the slow corner in both modes;
-       ``make sta_ir``
+     - signoff ``slack`` setup at the slow corner in both modes (passes,
+       closing run); ``make sta_ir``
    * - DR-29
      - The read ports of ``look1`` and ``look3`` lie 1,682 um apart, far from
        a central LMS, and their BIST engines far from the lane channel.
      - medium
      - Timing-driven placement places the look-ahead read logic at each
        SRAM; the paths are timed on the final database.
-     - signoff ``slack``; ``flow/check_floorplan.tcl`` (cells in front of
-       each SRAM's pins)
+     - signoff ``slack`` (passes, closing run); ``flow/check_floorplan.tcl``
+       (239 cells in front of ``look1``, 127 in front of ``look3``)
    * - DR-30
      - The AFE's ``mclk`` pin has no stated arrival window against the
        capture registers of its data.
@@ -297,14 +302,15 @@ those changes from the requirements and the changed physical plan alone.
      - The AFE pin budgets in both SDCs count from the built tree's mean
        arrival, and the divided clock is brought to that mean.
      - signoff ``slack`` on the AFE pins in both modes (hold at the fast
-       corner)
+       corner); ``runs/targets_timing.rst``
    * - DR-31
      - The SRAM clock pins come 0.35 ns early, and the skew figure does not
        say whether it counts them.
      - low
      - Skew is taken over the registers; SRAM clock pins are reported
        apart with their offset, which must lie from 0 to 0.5 ns.
-     - ``flow/report_clocks.tcl`` SRAM offset table
+     - ``flow/report_clocks.tcl`` SRAM offset table (0.306 to 0.416 ns,
+       closing run)
    * - DR-32
      - The first trunk buffer sits in front of ``hist1``'s pins, and the pad
        net crosses ``hist1``.

@@ -287,41 +287,50 @@ slow corner and 0.88 at the fast one. There is no crosstalk delay analysis.
      - value
      - run
    * - power, workload, typical corner
-     - 50.2 mW
-     - signoff ``power``, ``f59ae4f``
+     - 51.8 mW
+     - signoff ``power``, closing run
    * - static IR drop VDD, 1x / 1.25x
-     - 0.326% (3.91 mV) / 0.407%
-     - signoff ``ir``, ``make report_ir``, ``f59ae4f``
+     - 0.331% (3.97 mV) / 0.413%
+     - signoff ``ir``, ``make ir_report``, closing run
    * - static IR drop VSS, 1x / 1.25x
-     - 0.323% (3.87 mV) / 0.403%
-     - signoff ``ir``, ``make report_ir``, ``f59ae4f``
+     - 0.340% (4.08 mV) / 0.425%
+     - signoff ``ir``, ``make ir_report``, closing run
    * - IR drop at clock-tree cells, 1.25x
-     - 0.403%
-     - ``make report_ir``, ``f59ae4f``
+     - 0.425%
+     - ``make report_ir``, closing run
    * - setup WNS, ``func``, slow / typical / fast
-     - -0.060 / +2.527 / +3.312 ns
-     - signoff ``slack``, ``f59ae4f``; figure from the closing run
+     - +0.205 / +2.580 / +3.344 ns
+     - signoff ``slack``, closing run
    * - hold WNS, ``func``, slow / typical / fast
-     - +0.072 / +0.070 / +0.059 ns
-     - signoff ``slack``, ``f59ae4f``
+     - +0.069 / +0.065 / +0.050 ns
+     - signoff ``slack``, closing run
    * - setup WNS, ``shift``, slow / typical / fast
-     - +0.597 / +4.104 / +5.939 ns
-     - signoff ``slack``, ``f59ae4f``
+     - +1.189 / +4.476 / +6.187 ns
+     - signoff ``slack``, closing run
    * - hold WNS, ``shift``, slow / typical / fast
-     - +0.072 / +0.070 / +0.050 ns
-     - signoff ``slack``, ``f59ae4f``
+     - +0.069 / +0.065 / +0.050 ns
+     - signoff ``slack``, closing run
+   * - setup at the slow corner with the 1.25x IR drop as a derate,
+       ``func`` / ``shift``
+     - -0.052 / +0.928 ns (one endpoint in ``func``, open)
+     - ``make sta_ir``, closing run
+   * - hold at the fast corner with the IR derate, ``func`` / ``shift``
+     - +0.033 / +0.033 ns
+     - ``make sta_ir``, closing run
    * - ``clk`` insertion delay / register skew, slow corner
-     - 3.462 / 0.889 ns
-     - ``make report_clocks``, ``f59ae4f``; figure from the closing run
+     - 2.946 / 0.464 ns
+     - ``make report_clocks``, closing run
    * - DRC
-     - 49 well and implant markers beside the SRAMs
-     - signoff ``drc``, ``f59ae4f``; figure from the closing run
+     - clean (the kit's 947 bond-pad markers not counted)
+     - signoff ``drc``, closing run
 
-In shift mode the worst path at the slow corner is the ``tdm_ovl[1]`` output
-with 10 pF, which the tester strobes 10 ns before the next 40 ns edge. The
-slow-corner setup miss, the register skew and the DRC markers are open at
-``f59ae4f`` (``README.md``), so their rows take the figures of the closing
-run.
+The closing run is ``make signoff`` from a fresh clone (``runs/closure.rst``).
+Its verdict is SIGNOFF OPEN, with only the bond-pad row of ``routing`` open.
+With the IR derate, setup at the slow corner misses by 0.052 ns at one BIST
+compare register behind ``hist3``'s read data, so the chip is not signed off
+for timing at the power-virus load (``runs/ir_timing.rst``). In shift mode the
+worst path at the slow corner is the ``tdm_ovl[1]`` output with 10 pF, which
+the tester strobes 10 ns before the next 40 ns edge.
 
 Noise measures around the AFE
 -----------------------------
@@ -337,8 +346,8 @@ Noise measures around the AFE
   the AFE.
 * The analog pads face their AFE pins, so each analog wire runs straight
   across the 40 um gap between pad and macro.
-* Clock buffers are no denser next to the keep-out than elsewhere. At
-  ``f59ae4f`` the tree has 1,661 buffers, 639 per mm2 over the L and 432
+* Clock buffers are no denser next to the keep-out than elsewhere. In the
+  closing run the tree has 2,019 buffers, 776 per mm2 over the L and 542
   per mm2 within 100 um of the keep-out, none on it (``make report_clocks``
   fails above twice the average).
 * ``mclk`` is the only clock that enters the AFE, and it is held low in test

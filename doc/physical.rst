@@ -124,6 +124,14 @@ in the west arm read the four history SRAMs in lockstep and one coefficient
 word a cycle. The look-ahead buffers, the LMS and the crossfade fill the north
 arm, and the TDM port leaves on the east pads north of the AFE.
 
+``runs/unit_picture.png`` (``make unit_picture``) shows the closing run's
+placement by unit. The placer did not follow the plan in two places. The CIC
+sits in the lane channel between the history columns, next to its history
+writes, and the AFE port alone stays at the inner corner. Most of the FIR
+sits at the west end of the north arm beside ``look1``, between the lane
+channel and the LMS, with the SPI port and registers below it. Both are the
+timing-driven placer's choices, and timing closes with them.
+
 .. list-table::
    :header-rows: 1
 
@@ -472,7 +480,30 @@ signoff's ``ir`` check takes as 1.6% at the power itself, and 1.5% at 1.25
 times at any clock buffer or clock gate. On the final database the grid
 gives:
 
-IR_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst at 1x
+     - worst at 1.25x
+     - clock cells at 1.25x
+     - where
+   * - VDD
+     - 3.97 mV (0.331%)
+     - 0.413%
+     - 0.413%
+     - south end of the west arm, by ``coef``
+   * - VSS
+     - 4.08 mV (0.340%)
+     - 0.425%
+     - 0.425%
+     - south end of the west arm, by ``coef``
+
+These are the figures of the closing run's sign-off solve (``runs/closure.rst``,
+51.8 mW at the typical corner), fed at the twelve supply pads. The worst drop
+lies at the far end of the west arm from the supply pads, not at the inner
+corner (0.367% and 0.351% there), which the dense zones serve. Both rails keep
+a margin of almost five to the limit, and the clock cells one of 3.5.
 
 The full report, with the drop by region and at each SRAM's supply pins, is
 ``runs/ir_report.rst`` (``make ir_report``), and the maps are

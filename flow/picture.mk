@@ -34,7 +34,7 @@ ROUTED_PICTURE_PNG ?= build/routed_final.png
 .PHONY: routed_picture
 
 routed_picture:
-	mkdir -p $(dir $(ROUTED_PICTURE_PNG))
+	mkdir -p build $(dir $(ROUTED_PICTURE_PNG))
 	QT_QPA_PLATFORM=offscreen ODB_FILE=$(ROUTED_PICTURE_ODB) PNG_FILE=$(ROUTED_PICTURE_PNG) \
-	  openroad -gui -no_init $(PROJECT_DIR)/flow/picture.tcl > $(ROUTED_PICTURE_PNG).log 2>&1
+	  openroad -gui -no_init $(PROJECT_DIR)/flow/picture.tcl > build/routed_picture.log 2>&1
 	test -s $(ROUTED_PICTURE_PNG)

@@ -98,4 +98,126 @@ It also found three faults, each fixed before the closing run:
 The closing run
 ---------------
 
-FIGURES
+``make signoff`` in a fresh clone with an empty ``build/``, started at commit
+``3258fdf``. Before its sign-off stage the clone was fast-forwarded to
+``63e6a8f``, which changes only ``runs/signoff.csv`` (the figures that
+``signoff run --record --only slack,power,routing,exceptions`` wrote on the
+preview database), the picture target and documents, so every stage ran on
+the same inputs. 14 threads throughout, 139 min 47 s in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - ``make eco`` (synthesis to routing, three ECO sessions, finish)
+     - 4,469 s
+   * - ``make gds``
+     - 120 s
+   * - ``make views``
+     - 162 s
+   * - ``make signoff_run`` (``signoff run -j 14``)
+     - 2,833 s (drc 2,826 s)
+   * - own reports
+     - 802 s
+
+Verdict: **SIGNOFF OPEN**, 28 checks passed, ``routing`` open on its
+``tool:`` row (``top_layer``, the 43 bond-pad openings on TopMetal2). ``lock``
+was not applicable in the clone, which has no lock beside it. The own reports
+all passed but ``make sta_ir``, and ``make signoff`` exited with 2 for that
+reason.
+
+::
+
+    SIGNOFF OPEN dre_chip (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+    sta_ir: FAIL func slow setup slack -0.052 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass (``f59ae4f``)
+     - closing run
+   * - setup WNS ``func`` slow / typ / fast (ns)
+     - -0.060 / +2.527 / +3.312
+     - +0.205 / +2.580 / +3.344
+   * - setup WNS ``shift`` slow / typ / fast (ns)
+     - +0.597 / +4.104 / +5.939
+     - +1.189 / +4.476 / +6.187
+   * - hold WNS ``func`` slow / typ / fast (ns)
+     - +0.072 / +0.070 / +0.059
+     - +0.069 / +0.065 / +0.050
+   * - hold WNS ``shift`` slow / typ / fast (ns)
+     - +0.072 / +0.070 / +0.050
+     - +0.069 / +0.065 / +0.050
+   * - TNS, every mode and corner
+     - -0.060 (``func`` slow)
+     - 0
+   * - setup ``func`` slow with the IR derate (``make sta_ir``)
+     - -0.297
+     - -0.052 (one endpoint)
+   * - DRC markers (NW.b1 / NW.b / pSD.b / others)
+     - 19 / 28 / 2 / 0
+     - 0 / 0 / 0 / 0
+   * - LVS, routing opens
+     - pass, 0
+     - pass (28 of 28), 0
+   * - electrical (slew, capacitance, fanout)
+     - 3 slew pins over
+     - pass (19 of 19)
+   * - clock-pin slew, typ (signoff ``clocks``)
+     - 164.9 ps
+     - 108.8 ps
+   * - clk skew / insertion, slow (``flow/report_clocks.tcl``)
+     - 0.889 / 3.462 ns
+     - 0.464 / 2.946 ns
+   * - stages from the pad to a clk register
+     - 14 to 19
+     - 13 to 16
+   * - SRAM clock offsets
+     - 0.18 to 0.49 ns
+     - 0.306 to 0.416 ns
+   * - clock buffers, per mm2 over the L / near the keep-out
+     - 1,661, 639 / 432
+     - 2,019, 776 / 542
+   * - IR VDD / VSS at 1.25x, clock cells
+     - 0.407% / 0.403%, 0.403%
+     - 0.413% / 0.425%, 0.425%
+   * - power, typical
+     - 50.2 mW
+     - 51.8 mW (clock tree 26.2 mW by ``make unit_power``)
+   * - standard cells, L utilization
+     - 41,381, 53.4%
+     - 41,784 (866,425 um2), 53.7%
+   * - signal wire
+     - 2.33 m
+     - 2.53 m
+
+The tree now has the same nine trunk and branch stages above every tap, and
+the tree builder adds two or three below it. The stage count still ranges
+from 13 to 16 because of the clock gates and the delay cells that balance the
+taps and the gated branches (202 ahead of the taps alone), so the
+requirement of one stage count for every path is not met to the letter. The
+balancing cells also raised the buffer count from 1,661 to 2,019 and the
+clock tree's power to half of the chip's.
+
+Own reports on the closing database: ``report_ir`` PASS and its planted fault
+fails, ``report_clocks`` PASS, ``scan_sim`` PASS (4 x 1,939), ``ir_report``
+PASS and its four faults fail, ``sta_ir`` FAIL (-0.052 ns), ``unit_power``
+PASS (52.34 mW against sign-off's 51.83 mW), ``check_views`` PASS (13 of 13),
+``report_targets`` PASS, ``unit_picture`` written. ``make bist_final`` on the
+closing netlist: all nine SRAMs pass, and the planted ``look2`` cell is
+reported (``runs/bist_final.rst``).
+
+Left open
+---------
+
+* ``sta_ir``: with the 1.25x IR drop as a late derate, setup at the slow
+  corner in ``func`` misses by 0.052 ns at
+  ``u_core/u_bist/engine[3].group_bad[3]`` (``hist3`` read data into the BIST
+  compare). The ECO's last routing took 0.145 ns of its 0.35 ns margin back.
+  A wider margin on SRAM read paths, or a repair after the last routing, is
+  the fix; not run for want of time. Pending row ``sta_ir``.
+* ``routing`` ``top_layer``: the ``tool:`` row (bond-pad openings counted as
+  signal nets above Metal5), tried again in this run with the same result.
+  ``check_floorplan`` item ``routing_above_metal5`` stands in.

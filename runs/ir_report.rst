@@ -3,8 +3,8 @@ Static IR drop at the power-virus load
 
 This file is written by ``flow/ir_report.py`` (``make ir_report``) from the sign-off solve in
 ``build/signoff/dre_chip/ir`` and the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 d96a97a046df, the one that
-sign-off ran on), with the repository at commit d5bcb0c. Edit the script, not this file.
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 55ed6aeb6068, the one that
+sign-off ran on), with the repository at commit 63e6a8f. Edit the script, not this file.
 
 The solve
 ---------
@@ -12,8 +12,8 @@ The solve
 Sign-off's ``ir`` check solves each core rail as a resistive network with OpenROAD's PSM. The load
 is each instance's average power on the power-virus workload (run ``test=workload``, mode ``func``)
 from the sign-off power analysis at the ``typ_1p20V_25C`` corner with extracted parasitics. The chip
-draws 50.2 mW there, of which the pads take 1.80 mW. The pads' own current is left out, so each rail
-carries 48.4 mW at 1.2 V (40.3 mA). Each rail is fed at the bond pads of its six supply pads, on
+draws 51.8 mW there, of which the pads take 1.80 mW. The pads' own current is left out, so each rail
+carries 50.0 mW at 1.2 V (41.7 mA). Each rail is fed at the bond pads of its six supply pads, on
 TopMetal2, from ideal sources. Layer and via resistances are the kit's.
 
 A static solve is linear in the load current, so every drop at 1.25 times the power-virus power is
@@ -32,19 +32,19 @@ same rails. Where a filler and a cell that draws current drop the same, the cell
      - limit
      - where
    * - VDD
-     - 145,167
-     - 3.91 mV (0.326%)
-     - 4.89 mV (0.407%)
+     - 146,928
+     - 3.97 mV (0.331%)
+     - 4.96 mV (0.413%)
      - 2.0%
-     - ``u_core/u_fir/_2316_`` (sg13g2_inv_1) at (769, 496), west arm, south end
+     - ``u_core/u_fir/coef_read[13]$_DFF_PN0_`` (sg13g2_sdfrbpq_1) at (755, 510), west arm, south end
    * - VSS
-     - 145,158
-     - 3.87 mV (0.323%)
-     - 4.84 mV (0.403%)
+     - 146,919
+     - 4.08 mV (0.340%)
+     - 5.10 mV (0.425%)
      - 2.0%
-     - ``clkbuf_leaf_205_clk_west_2_net_regs`` (sg13g2_buf_16) at (708, 499), west arm, south end
+     - ``clkbuf_0_clk_branch_000000_1_net`` (sg13g2_buf_16) at (700, 521), west arm, south end
 
-The solver's own logs give 3.91 mV on VDD and 3.87 mV on VSS as the worst drops.
+The solver's own logs give 3.97 mV on VDD and 4.08 mV on VSS as the worst drops.
 
 By region
 ---------
@@ -64,34 +64,34 @@ of the L above the keep-out and outside the zone. Each figure is the worst termi
      - VSS
      - where
    * - inner corner
-     - 0.356%
-     - ``FILLER_176_913`` (sg13g2_fill_8) at (800, 1,032)
-     - 0.350%
-     - ``clkbuf_leaf_12_u_core/u_cic/ring_clk`` (sg13g2_buf_16) at (807, 961)
-   * - west arm, south end
-     - 0.407%
-     - ``u_core/u_fir/_2316_`` (sg13g2_inv_1) at (769, 496)
-     - 0.403%
-     - ``clkbuf_leaf_205_clk_west_2_net_regs`` (sg13g2_buf_16) at (708, 499)
-   * - west arm, north part
      - 0.367%
-     - ``u_core/u_regs/wire15562`` (sg13g2_buf_8) at (779, 1,078)
-     - 0.350%
-     - ``u_core/u_cic/ring[107]$_DFF_PN0_`` (sg13g2_sdfrbpq_1) at (792, 960)
+     - ``clkbuf_3_7__f_clk_branch_000111_1_net`` (sg13g2_buf_16) at (1,004, 1,040)
+     - 0.351%
+     - ``clkbuf_0_clk_branch_100001_1_net_regs`` (sg13g2_buf_16) at (1,111, 1,134)
+   * - west arm, south end
+     - 0.413%
+     - ``u_core/u_fir/coef_read[13]$_DFF_PN0_`` (sg13g2_sdfrbpq_1) at (755, 510)
+     - 0.425%
+     - ``clkbuf_0_clk_branch_000000_1_net`` (sg13g2_buf_16) at (700, 521)
+   * - west arm, north part
+     - 0.365%
+     - ``clkdelay_21`` (sg13g2_buf_2) at (736, 986)
+     - 0.354%
+     - ``clkbuf_0_clk_branch_000101_1_net`` (sg13g2_buf_16) at (741, 991)
    * - north arm
-     - 0.305%
-     - ``clkbuf_6_42__f_clk_north_2_net_regs`` (sg13g2_buf_16) at (1,846, 1,562)
-     - 0.301%
-     - ``clkbuf_4_10_0_clk_north_2_net_regs`` (sg13g2_buf_16) at (1,826, 1,580)
+     - 0.374%
+     - ``clkbuf_0_clk_branch_100111_1_net`` (sg13g2_buf_16) at (2,151, 1,538)
+     - 0.266%
+     - ``clkbuf_3_1__f_clk_branch_111101_1_net`` (sg13g2_buf_16) at (1,835, 1,874)
    * - AFE supply pins
-     - 0.270%
+     - 0.276%
      - ``u_afe`` (dre_afe) at (1,310, 361)
-     - 0.239%
+     - 0.241%
      - ``u_afe`` (dre_afe) at (1,290, 361)
    * - pad ring
-     - 0.030%
+     - 0.034%
      - ``pad_vss_0`` (sg13g2_IOPadVss) at (294, 1,509)
-     - 0.046%
+     - 0.051%
      - ``IO_FILL_IO_WEST_8_45`` (sg13g2_Filler200) at (304, 1,342)
 
 SRAM supply pins
@@ -110,55 +110,55 @@ is not in the model. Figures at 1.25x.
      - VSS!
      - stripes (VDD!, VDDARRAY!, VSS!)
    * - ``u_core/coef/macro``
-     - 0.345%
-     - 0.310%
-     - 0.360%
+     - 0.353%
+     - 0.317%
+     - 0.364%
      - 36 / 32 / 36
    * - ``u_core/hist0/macro``
-     - 0.326%
-     - 0.324%
-     - 0.326%
+     - 0.332%
+     - 0.328%
+     - 0.325%
      - 36 / 32 / 36
    * - ``u_core/hist1/macro``
-     - 0.302%
-     - 0.300%
-     - 0.291%
+     - 0.294%
+     - 0.289%
+     - 0.273%
      - 36 / 32 / 36
    * - ``u_core/hist2/macro``
-     - 0.343%
-     - 0.343%
-     - 0.356%
+     - 0.352%
+     - 0.352%
+     - 0.362%
      - 36 / 32 / 36
    * - ``u_core/hist3/macro``
-     - 0.320%
-     - 0.319%
+     - 0.322%
+     - 0.322%
      - 0.311%
      - 36 / 32 / 36
    * - ``u_core/look0/macro``
-     - 0.079%
-     - 0.056%
-     - 0.088%
+     - 0.082%
+     - 0.057%
+     - 0.089%
      - 52 / 48 / 52
    * - ``u_core/look1/macro``
-     - 0.148%
-     - 0.167%
-     - 0.151%
+     - 0.153%
+     - 0.143%
+     - 0.096%
      - 52 / 48 / 52
    * - ``u_core/look2/macro``
-     - 0.097%
-     - 0.074%
-     - 0.098%
+     - 0.103%
+     - 0.078%
+     - 0.102%
      - 52 / 48 / 52
    * - ``u_core/look3/macro``
-     - 0.164%
-     - 0.184%
-     - 0.174%
+     - 0.208%
+     - 0.207%
+     - 0.199%
      - 52 / 48 / 52
 
 Clock cells
 -----------
 
-The database holds 1,741 cells that drive a clock net: tree buffers, clock gates, muxes and
+The database holds 2,099 cells that drive a clock net: tree buffers, clock gates, muxes and
 inverters. The clock pads are left out, as their current is.
 
 .. list-table::
@@ -169,13 +169,13 @@ inverters. The clock pads are left out, as their current is.
      - limit
      - where
    * - VDD
-     - 0.403%
+     - 0.413%
      - 1.5%
-     - ``clkbuf_leaf_205_clk_west_2_net_regs`` (sg13g2_buf_16) at (708, 496)
+     - ``clkbuf_3_6__f_clk_branch_000000_1_net`` (sg13g2_buf_16) at (762, 511)
    * - VSS
-     - 0.403%
+     - 0.425%
      - 1.5%
-     - ``clkbuf_leaf_205_clk_west_2_net_regs`` (sg13g2_buf_16) at (708, 499)
+     - ``clkbuf_0_clk_branch_000000_1_net`` (sg13g2_buf_16) at (700, 521)
 
 Maps
 ----
@@ -200,8 +200,8 @@ The solve runs at the typical corner only. At another corner the drop is the typ
 ratio of grid resistance and the ratio of load current. The kit's ngspice model of parasitic
 aluminium resistance has TC1 = 0.00353 /K, so the grid is 1.36 times as resistive at 125 C and 0.77
 times at -40 C, and we take the vias alike. Switching current scales with the supply (1.08 / 1.2 at
-the slow corner, 1.32 / 1.2 at the fast one). The slow Liberty views give 0.062 mW of leakage for
-the cells and SRAMs in use at 125 C, against 0.013 mW at the typical corner, so leakage does not
+the slow corner, 1.32 / 1.2 at the fast one). The slow Liberty views give 0.063 mW of leakage for
+the cells and SRAMs in use at 125 C, against 0.014 mW at the typical corner, so leakage does not
 matter here.
 
 .. list-table::
@@ -217,16 +217,16 @@ matter here.
      - 1.36
      - 0.90
      - 1.22
-     - 0.498%
-     - 0.492%
+     - 0.505%
+     - 0.519%
    * - fast
      - 0.77
      - 1.10
      - 0.85
-     - 0.344%
-     - 0.341%
+     - 0.350%
+     - 0.359%
 
-The slow corner comes to 1.22 times the typical drop, still 4.0 times inside the 2.0% limit. The
+The slow corner comes to 1.22 times the typical drop, still 3.9 times inside the 2.0% limit. The
 fast corner draws more current through colder metal and drops less. These corner figures are
 estimates, not solves.
 

@@ -67,3 +67,31 @@ Runs
      - 0
      - see ``signoff.rst``
      - 859,200 um2 cells, L 53.4%, 50.2 mW
+   * - ``closure_trials`` (``closure.rst``)
+     - ``ab4aaf2`` to ``0d4d118``
+     - global placement (LMS region), then clock tree
+     - see record
+     - see record
+     - see record
+     - not routed
+     - not routed
+     - DPL-0034 on 1,184 cells with the region; taps 2.350 to 3.784 ns with gated registers counted
+   * - ``preview`` (``closure.rst``)
+     - ``0d4d118``
+     - routed, ECO, whole sign-off
+     - +0.191 (``func`` slow)
+     - 0.000
+     - +0.049
+     - 0
+     - 0 markers; 7 open nets
+     - 867,370 um2 cells, 51.8 mW
+   * - ``closing`` (``closure.rst``)
+     - ``3258fdf``, sign-off at ``63e6a8f``
+     - fresh clone, ``make signoff``: SIGNOFF OPEN (tool row only)
+     - +0.205 (``func`` slow); -0.052 with the IR derate
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 866,425 um2 cells, L 53.7%, 51.8 mW
+

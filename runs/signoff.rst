@@ -100,13 +100,13 @@ Worst slack by mode and corner (ns):
      - +3.312 / 0
      - +0.059
    * - ``shift``, slow
-     - +5.401 / 0
+     - +0.597 / 0 (corrected from +5.401, which was not this run's figure)
      - +0.072
    * - ``shift``, typical
-     - +7.288 / 0
+     - +4.104 / 0 (corrected from +7.288)
      - +0.070
    * - ``shift``, fast
-     - +8.242 / 0
+     - +5.939 / 0 (corrected from +8.242)
      - +0.050
 
 Run times for ``make signoff``, measured stage by stage in this session (it

@@ -1,0 +1,206 @@
+Interface timing
+================
+
+This file is written by ``flow/targets_table.py`` (``make report_targets``) from the database
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 55ed6aeb6068) with the parasitics of its sign-off run in
+``build/signoff/dre_chip``, with the repository at commit 63e6a8f. Edit the scripts, not
+this file.
+
+Each mode is timed with its own SDC as sign-off times it: the kit Liberty of the corner, propagated
+clocks, on-chip variation with the derates that the SDC sets, and the SPEF that sign-off extracted
+for the corner. Setup is judged at the slow corner and hold at the fast one. ``flow/report_targets.tcl``
+runs one OpenROAD session per mode and corner and gives the worst slack of each class over every
+path group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - paths
+   * - AFE inputs
+     - paths ending at the input pins of ``u_afe`` (``reset``, ``enable[*]``)
+   * - AFE outputs
+     - paths starting at the output pins of ``u_afe`` (``data_high[*]``, ``data_low[*]``)
+   * - SPI inputs
+     - paths from the ports ``spi_sclk``, ``spi_cs_n`` and ``spi_mosi``
+   * - SPI output
+     - paths to the port ``spi_miso``
+   * - TDM outputs
+     - paths to the ports ``tdm_data``, ``tdm_fsync`` and ``tdm_ovl[*]``
+
+The AFE clock is gated off in test mode, so case analysis holds ``u_afe/mclk`` at 0 in ``shift``
+and the AFE pins have no timed path there. ``flow/report_targets.tcl`` accepts an empty AFE class
+only when it finds that pin at a constant, and fails on any other empty class.
+
+``spi_sclk`` clocks the SPI registers in ``func`` and is deselected by the clock mux in ``shift``, so
+no data path starts at it and the SPI input figures are those of ``spi_cs_n`` and ``spi_mosi``. The
+TDM outputs are timed against ``tdm_bclk`` in ``func`` and against ``clk`` in ``shift``, as each SDC defines.
+
+Verdict: **pass**.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``func`` setup, slow (ns)
+     - ``func`` hold, fast (ns)
+     - ``shift`` setup, slow (ns)
+     - ``shift`` hold, fast (ns)
+   * - AFE inputs
+     - +77.134
+     - +81.499
+     - not timed, ``u_afe/mclk`` at 0
+     - not timed, ``u_afe/mclk`` at 0
+   * - AFE outputs
+     - +76.994
+     - +81.338
+     - not timed, ``u_afe/mclk`` at 0
+     - not timed, ``u_afe/mclk`` at 0
+   * - SPI inputs
+     - +1.178
+     - +25.129
+     - +27.201
+     - +0.215
+   * - SPI output
+     - +18.891
+     - +2.238
+     - +21.761
+     - +2.689
+   * - TDM outputs
+     - +6.385
+     - +36.749
+     - +1.189
+     - +22.740
+   * - whole design (not judged)
+     - +0.205
+     - +0.050
+     - +1.189
+     - +0.050
+   * - sign-off's ``slack``
+     - +0.205
+     - +0.050
+     - +1.189
+     - +0.050
+   * - clock uncertainty
+     - 0.220
+     - 0.050
+     - 0.220
+     - 0.050
+
+The whole-design row is the worst slack of every path and check in the session, and it must match
+sign-off's worst of its setup, recovery and output setup items (slow) or hold, removal and output
+hold items (fast) for the same database. The clock uncertainty is read back from the constraints
+that the timer holds after each SDC, for every clock of the mode.
+
+Worst endpoints
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, check
+     - class
+     - slack (ns)
+     - from
+     - to
+     - clocks
+   * - ``func`` setup
+     - AFE inputs
+     - +77.134
+     - ``u_core/u_afe_port/afe_enable[5]$_DFF_NN0_/Q``
+     - ``u_afe/enable[5]``
+     - mod_clk to mod_clk
+   * - ``func`` setup
+     - AFE outputs
+     - +76.994
+     - ``u_afe/data_low[12]``
+     - ``u_core/u_afe_port/afe_word[28]$_DFF_NN0_/D``
+     - mod_clk to mod_clk
+   * - ``func`` setup
+     - SPI inputs
+     - +1.178
+     - ``spi_mosi``
+     - ``u_core/u_spi/rd_hold_addr[0]$_SDFFE_PN0P_/D``
+     - spi_sclk to spi_sclk
+   * - ``func`` setup
+     - SPI output
+     - +18.891
+     - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
+     - ``spi_miso``
+     - spi_sclk to spi_sclk
+   * - ``func`` setup
+     - TDM outputs
+     - +6.385
+     - ``u_core/u_tdm/tdm_ovl[1]$_DFFE_NN0P_/Q``
+     - ``tdm_ovl[1]``
+     - bclk to tdm_bclk
+   * - ``func`` hold
+     - AFE inputs
+     - +81.499
+     - ``u_core/u_afe_port/afe_enable[1]$_DFF_NN0_/Q``
+     - ``u_afe/enable[1]``
+     - mod_clk to mod_clk
+   * - ``func`` hold
+     - AFE outputs
+     - +81.338
+     - ``u_afe/data_high[5]``
+     - ``u_core/u_afe_port/afe_word[5]$_DFF_NN0_/D``
+     - mod_clk to mod_clk
+   * - ``func`` hold
+     - SPI inputs
+     - +25.129
+     - ``spi_cs_n``
+     - ``u_core/u_spi/spi_miso$_DFF_PN0_/RESET_B``
+     - spi_sclk to spi_sclk
+   * - ``func`` hold
+     - SPI output
+     - +2.238
+     - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
+     - ``spi_miso``
+     - spi_sclk to spi_sclk
+   * - ``func`` hold
+     - TDM outputs
+     - +36.749
+     - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
+     - ``tdm_data``
+     - bclk to tdm_bclk
+   * - ``shift`` setup
+     - SPI inputs
+     - +27.201
+     - ``spi_mosi``
+     - ``u_core/u_spi/rd_hold_addr[0]$_SDFFE_PN0P_/D``
+     - clk to clk
+   * - ``shift`` setup
+     - SPI output
+     - +21.761
+     - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
+     - ``spi_miso``
+     - clk to clk
+   * - ``shift`` setup
+     - TDM outputs
+     - +1.189
+     - ``u_core/u_tdm/tdm_ovl[1]$_DFFE_NN0P_/Q``
+     - ``tdm_ovl[1]``
+     - clk to clk
+   * - ``shift`` hold
+     - SPI inputs
+     - +0.215
+     - ``spi_mosi``
+     - ``u_core/u_spi/shift_in[0]$_DFF_PN0_/D``
+     - clk to clk
+   * - ``shift`` hold
+     - SPI output
+     - +2.689
+     - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
+     - ``spi_miso``
+     - clk to clk
+   * - ``shift`` hold
+     - TDM outputs
+     - +22.740
+     - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
+     - ``tdm_data``
+     - clk to clk
+

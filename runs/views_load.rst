@@ -1,0 +1,141 @@
+Hand-off views loaded in their tools
+====================================
+
+We loaded each view of ``build/handoff``, written by ``make views`` from the
+final database of the closing run (``runs/closure.rst``), once in the tool
+that uses it, with ``flow/check_views.py`` (``make check_views``, one of the
+own reports of ``make signoff``). The pad order is now written by
+``make views`` from the database (``flow/pad_order.tcl``).
+
+.. code-block:: text
+
+   dre_chip.lef             OpenROAD  pass  macro dre_chip class BLOCK size 2640.000 x 2640.000 um, 43 signal pins, supply pins IOVDD IOVSS VDD VSS, 7 obstructions
+   dre_chip_slow_func.lib   OpenSTA   pass  cell dre_chip, 57 pins, 17 arc sets; 2 x Warning 1212, timing group from output port
+   dre_chip_typ_func.lib    OpenSTA   pass  cell dre_chip, 57 pins, 17 arc sets; 2 x Warning 1212, timing group from output port
+   dre_chip_fast_func.lib   OpenSTA   pass  cell dre_chip, 57 pins, 17 arc sets; 2 x Warning 1212, timing group from output port
+   slow func                OpenSTA   pass  setup WNS 0.205 ns, TNS 0.000 ns, hold WNS 0.069 ns; 322 drivers without parasitics, 0 partly annotated
+   slow shift               OpenSTA   pass  setup WNS 1.189 ns, TNS 0.000 ns, hold WNS 0.069 ns
+   typ func                 OpenSTA   pass  setup WNS 2.580 ns, TNS 0.000 ns, hold WNS 0.065 ns
+   typ shift                OpenSTA   pass  setup WNS 4.476 ns, TNS 0.000 ns, hold WNS 0.065 ns
+   fast func                OpenSTA   pass  setup WNS 3.344 ns, TNS 0.000 ns, hold WNS 0.050 ns
+   fast shift               OpenSTA   pass  setup WNS 6.187 ns, TNS 0.000 ns, hold WNS 0.050 ns
+   dre_chip_pg.v            Netgen    pass  146 cell definitions; placeholders for the SRAMs, bondpad_70x70, dre_afe; 243 notes on unconnected output pins
+   dre_chip.gds             KLayout   pass  top dre_chip, dbu 0.001 um, 326 cells, 66 layers, extent (0, 0) to (2640, 2640) um
+   pad_order.csv            Python    pass  64 pads, 43 signals, 21 supply pads
+   check_views: PASS, 13 of 13 loads clean
+
+Every timing session matches sign-off's slack figures of the same database
+to the picosecond (``runs/closure.rst``). ``make check_views_fault`` was run
+on the first pass's views and not on the closing ones.
+
+The first pass
+--------------
+
+On the views of commit ``f59ae4f`` the check failed (7 of 13 loads clean),
+because the plain netlist left out the antenna diodes that the SPEF names.
+``flow/write_views.tcl`` now keeps them, which the record below shows.
+
+SPEF against the netlist, first pass
+------------------------------------
+
+Every timing session reported the same 722 SPEF warnings and 13 partly
+annotated drivers:
+
+.. code-block:: text
+
+   Warning 1648: .../dre_chip_slow.spef line 188186, instance ANTENNA_1:A not found.
+   Warning 1650: .../dre_chip_slow.spef line 188191, net ANTENNA_1 not found.
+   Found 443 unannotated drivers.
+   Found 13 partially unannotated drivers.
+
+The SPEF is extracted from the database and holds the 136 antenna diodes
+(``sg13g2_antennanp``) as nodes of their nets, while ``dre_chip.v`` leaves
+them out (``write_views.tcl`` removes ``CORE_ANTENNACELL`` masters with the
+fillers). Their pin loads are then missing from every timing run on the
+views. We wrote the netlist again from the same database with the antenna
+diodes kept and every other setting as ``write_views.tcl`` has it, and ran the
+check on that netlist with the other views unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - SPEF warnings, partly annotated
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - sign-off at ``f59ae4f``
+   * - slow, ``func``
+     - 722, 13 / 0, 0
+     - -0.060 / -0.060
+     - +0.072 / +0.072
+     - -0.060, +0.072
+   * - typ, ``func``
+     - 722, 13 / 0, 0
+     - +2.526 / +2.527
+     - +0.070 / +0.070
+     - +2.527, +0.070
+   * - fast, ``func``
+     - 722, 13 / 0, 0
+     - +3.311 / +3.312
+     - +0.060 / +0.059
+     - +3.312, +0.059
+   * - slow, ``shift``
+     - 722, 13 / 0, 0
+     - +0.597 / +0.597
+     - +0.072 / +0.072
+     - +0.597, +0.072
+   * - typ, ``shift``
+     - 722, 13 / 0, 0
+     - +4.104 / +4.104
+     - +0.070 / +0.070
+     - +4.104, +0.070
+   * - fast, ``shift``
+     - 722, 13 / 0, 0
+     - +5.939 / +5.939
+     - +0.050 / +0.050
+     - +5.939, +0.050
+
+Each cell gives the views as written, then with the antenna diodes kept. The
+sign-off column is from the figures of sign-off's ``report.json`` of the
+whole run.
+With the diodes kept all 13 loads are clean (``check_views: PASS, 13 of 13
+loads clean``) and the slack matches sign-off's to the picosecond. The 443
+drivers without parasitics have no wire by nature (dummy clock loads, pad to
+port nets) and stay.
+
+In shift mode the worst setup path is the ``tdm_ovl[1]`` output at 10 pF,
+launched on the falling edge and strobed 10 ns before the next 40 ns edge
+(+0.597 ns at the slow corner). Sign-off's slack item names the same path and
+slack. ``README.md`` and ``runs/signoff.rst`` quoted +5.401, +7.288 and
++8.242 ns for shift setup (since corrected), which are not the figures of that run's
+``report.json`` (+0.597, +4.104 and +5.939 ns).
+
+The other tool messages are expected: ``check_setup`` lists the 20 analog
+ports and ``tdm_bclk`` (a generated clock) without port delays, and in
+functional mode 104 register pins with more than one clock, the SPI registers
+behind the test-mode clock mux.
+
+Planted faults
+--------------
+
+``make check_views_fault`` links the views into a copy and breaks three of
+them: the LEF loses ``END dre_chip``, the typical SPEF renames
+``u_core/hist0/macro`` in its name map, and the pad order loses ``pad_clk``.
+On the views with the antenna diodes kept, each was reported:
+
+.. code-block:: text
+
+   dre_chip.lef   OpenROAD  FAIL  exit 1, ... [ERROR ODB-0292] LEF data from .../planted/dre_chip.lef is discarded due to errors
+   typ func       OpenSTA   FAIL  160 partly annotated drivers; 1490 SPEF references to objects the netlist lacks; ...
+   pad_order.csv  Python    FAIL  pads a side {'west': 15, ...}, expected 16 on each of west, north, east, south; LEF pins without a pad: clk
+   check_views: planted faults PASS, each reported
+
+Not checked
+-----------
+
+* The netlist with supplies was read by Netgen but not compared with a
+  layout, and the SRAM CDL was not read, because its bus pins are written
+  bit by bit and the Verilog's are not.
+* The timing models were read but not compared with the flat timing.
+* ``dre_chip.v`` was not simulated here. ``runs/bist_final.rst`` simulates
+  the flow's ``6_final.v`` of the same database.

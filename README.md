@@ -11,102 +11,139 @@ port; an SPI port reaches the registers, and a memory BIST covers the nine
 SRAMs. The main clock is 135.168 MHz. The chip is one flat sign-off level
 with its pad ring.
 
-![routed chip](runs/routed_final.png)
+<img src="runs/routed_final.png" alt="routed chip" width="360">
 
 The specification is `doc/plan.rst` (datapath, timeline, resets, clocking,
 timing budgets, power-virus workload), with `doc/interface.rst` (pins,
 registers, SPI and TDM), `doc/physical.rst` (floorplan, pads, power grid,
-finished GDS) and `doc/design_review.rst` (review findings and what covers
-them). Run records are in `runs/`, the latest being `runs/signoff.rst`.
+clock tree, finished GDS), `doc/ir_timing.rst` (timing at the power-virus
+drop), `doc/integration.rst` (for chip integration) and
+`doc/design_review.rst` (review findings and what covers them). Run records
+are in `runs/`; the closing run is `runs/closure.rst`.
 
-## Status
+## Targets
 
-The design is **not signed off**. The whole sign-off run on the routed,
-filled and sealed chip (commit `f59ae4f`, `runs/signoff.rst`) ended SIGNOFF
-FAIL. Timing closes in both modes at every corner but for one setup endpoint
-at the slow corner (-0.060 ns), static IR drop is 0.41% per rail at 1.25
-times the power-virus power against 2%, LVS passes, and DRC fails on 49 well
-and implant markers beside the SRAMs. RTL freeze is declared at commit
-`b8136d0`: later RTL changes need a reason from a report, a review or a
-failing test. The outline is fixed: die 2,640 um square (6,969,600 um2),
-core square 1,920 um (360 to 2,280), AFE at (1,280, 360) to (2,280, 1,360).
+The design is **not signed off**. The closing run, `make signoff` from a
+fresh clone (`runs/closure.rst`), ended **SIGNOFF OPEN**: 28 checks pass and
+the only open item is signoff's `tool:` row for the bond-pad openings on
+TopMetal2. DRC and LVS are clean, timing closes in both modes at every corner
+with no negative slack, and static IR drop is 0.43% at 1.25 times the
+power-virus power against 2%. One own report fails: with that IR drop taken
+as a late cell derate, setup at the slow corner misses by 0.052 ns at one
+BIST compare register (`make sta_ir`, pending row `sta_ir`). RTL freeze is
+declared at `b8136d0`. The outline is fixed: die 2,640 um square, core 360 to
+2,280 um, AFE at (1,280, 360) to (2,280, 1,360).
 
-| target | specification | measured | run, commit |
+Every figure below comes from the closing run: `make signoff` in a fresh
+clone with an empty `build/`, started at commit `3258fdf` and fast-forwarded
+before its sign-off stage to `63e6a8f`, which changes only the recorded
+figures, a picture target and documents (`runs/closure.rst`). Setup is taken
+at the slow corner and hold at the fast one unless stated.
+
+| target | specification | measured | run |
 |---|---|---|---|
-| frame throughput | at most 1,408 clk cycles a frame | 1,408 | signoff bench, `test=workload`, `f59ae4f` |
-| bench on RTL and netlists | every run passes | 12 of 12 runs bit-exact on the RTL; gatesim 24 of 24 on the synthesized and final netlists from three random starts and all ones, BIST among them | signoff `bench`, `gatesim`, `f59ae4f` |
-| coverage | 90% lines and branches | pass (3 of 3 items), in CI | signoff `coverage`, `f59ae4f` |
-| mutants | 85% of 30, 70% of 20 control | 27 of 30, 16 of 20 | signoff `mutants`, `f59ae4f` |
-| cells | about 31,000 (ceiling 62,000) | 34,393 cells in the synthesized netlist; 41,381 standard cells placed and routed | signoff `size`; `make util_l`, `f59ae4f` |
-| L utilization | 53% at RTL freeze | 53.4% (859,200 um2 of cells, 530,842 um2 of SRAM, L 2,600,998 um2) | `make util_l` on the final database, `f59ae4f` |
-| setup, slow corner (WNS / TNS) | not negative | func -0.060 / -0.060 ns (one endpoint, pending); shift +5.401 / 0 ns | signoff `slack`, `f59ae4f` |
-| setup, typical and fast | not negative | func +2.527 and +3.312 ns; shift +7.288 and +8.242 ns | signoff `slack`, `f59ae4f` |
-| hold, every corner | not negative | func +0.072 / +0.070 / +0.059 ns, shift +0.072 / +0.070 / +0.050 ns (slow / typical / fast) | signoff `slack`, `f59ae4f` |
-| port budgets, SDC, exceptions, crossings | as specified | pass | signoff `sdc`, `exceptions`, `constrained`, `crossings`, `f59ae4f` |
-| slew, capacitance, fanout | Liberty and SDC limits | 3 slew pins over at the slow corner (pending) | signoff `electrical`, `f59ae4f` |
-| skew / insertion delay, slow corner | 0.6 ns / 3.5 ns | 0.889 ns (missed) / 3.462 ns for clk; SRAM clock pins 0.18 to 0.49 ns early | `flow/report_clocks.tcl`, `runs/signoff.rst`, `f59ae4f` |
-| clock-pin slew, typical | 150 ps | 164.9 ps at 5 of 7,758 pins (pending) | signoff `clocks`, `f59ae4f` |
-| power, power-virus workload | | 50.2 mW (typical corner) | signoff `power`, `f59ae4f` |
-| static IR drop per rail | 2% at 1.25x | VDD 0.326% at 1x, 0.407% at 1.25x; VSS 0.323% and 0.403% | signoff `ir` (limit 1.6% at 1x) and `make report_ir`, `f59ae4f` |
-| IR drop at clock buffers and gates | 1.5% at 1.25x | 0.403% | `make report_ir`, `f59ae4f` |
-| LVS | clean | pass (28 of 28 items) | signoff `lvs`, `f59ae4f` |
-| DRC with density, seal ring and fill | clean | fail: NW.b 28 markers, NW.b1 19, pSD.b 2 (pending); density, seal ring, fill and the AFE abstract clean; the 947 bond-pad markers of the kit are not counted | signoff `drc`, `f59ae4f` |
-| routing | clean, Metal1 to Metal5 | 0 router violations, no open or short; ports on TopMetal2 (tool row) | signoff `routing`, `f59ae4f` |
-| scan | four equal chains | 1,939 flops each; shift simulation passes on the final database | `make scan_sim`, `f59ae4f` |
+| frame throughput | at most 1,408 clk cycles a frame | 1,408 | signoff `bench`, `test=workload` |
+| cells | about 31,000 (ceiling 62,000) | 31,277 logic cells (signoff `size`); 34,393 in the synthesized netlist; 41,784 standard cells placed and routed | signoff `size`; `make util_l` |
+| die area | at most 6,969,600 um2 (fixed at freeze) | 6,969,600 um2 | signoff `goals` |
+| L utilization | 53% at RTL freeze | 53.7% (866,425 um2 of cells, 530,842 um2 of SRAM, L 2,600,998 um2) | `make util_l` on the final database |
+| setup, slow corner (WNS / TNS) | not negative | `func` +0.205 / 0 ns; `shift` +1.189 / 0 ns | signoff `slack` |
+| setup, typical and fast | not negative | `func` +2.580 and +3.344 ns; `shift` +4.476 and +6.187 ns | signoff `slack` |
+| hold, slow / typical / fast | not negative | `func` +0.069 / +0.065 / +0.050 ns; `shift` +0.069 / +0.065 / +0.050 ns | signoff `slack` |
+| timing at the power-virus IR drop (late derate x1.0319 slow, x1.0252 fast) | not negative | **`func` setup slow -0.052 ns at one endpoint (missed, pending)**; `shift` setup +0.928 ns; hold fast +0.033 ns in both modes | `make sta_ir`, `runs/ir_timing.rst` |
+| uncertainty | 0.22 ns setup, 50 ps hold, both modes | 0.220 / 0.050 ns on every clock in `func` and `shift` | `make report_targets` |
+| AFE pin budgets | paths to and from `u_afe` pins not negative | to the pins: setup +77.134, hold +81.499 ns; from the pins: setup +76.994, hold +81.338 ns (`func`; in `shift` `mclk` is held low) | `make report_targets` |
+| SPI input / output | not negative | inputs: setup +1.178, hold +25.129 ns (`func`), +27.201 and +0.215 ns (`shift`); `spi_miso`: setup +18.891, hold +2.238 ns (`func`) | `make report_targets` |
+| TDM outputs against `tdm_bclk` | not negative | setup +6.385, hold +36.749 ns (`func`); +1.189 and +22.740 ns against `clk` in `shift` | `make report_targets` |
+| slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | signoff `electrical` |
+| skew / insertion delay, slow corner | 0.6 ns / 3.5 ns (aim 0.5 / 3.2) | 0.464 / 2.946 ns for `clk`; SRAM clock pins 0.306 to 0.416 ns early; 13 to 16 stages | `flow/report_clocks.tcl` |
+| clock-pin slew, typical | 150 ps | 108.8 ps | signoff `clocks` |
+| power, power-virus workload | | 51.8 mW at the typical corner (clock tree 26.2 mW) | signoff `power`; `make unit_power` |
+| static IR drop VDD, 1x / 1.25x | 2% at 1.25x | 0.331% (3.97 mV) / 0.413% | signoff `ir`; `make ir_report` |
+| static IR drop VSS, 1x / 1.25x | 2% at 1.25x | 0.340% (4.08 mV) / 0.425% | signoff `ir`; `make ir_report` |
+| IR drop at clock buffers and gates | 1.5% at 1.25x | 0.425% | `make report_ir`, `make ir_report` |
+| LVS | clean | pass (28 of 28 items) | signoff `lvs` |
+| DRC with density, seal ring and fill | clean | pass, 0 markers (the kit's 947 bond-pad markers are not counted) | signoff `drc` |
+| routing | Metal2 to Metal5, clean | 0 router violations, no open; the 43 bond-pad ports on TopMetal2 are the `tool:` row | signoff `routing` |
+| scan | four equal chains | 4 x 1,939 flops; shift simulation passes on the final database | `make scan_sim` |
+| memory BIST | all nine SRAMs | pass on the final netlist; a planted `look2` cell is reported | `make bist_final` |
+| bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 3 of 3; 27 of 30 and 16 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
 
-## Closed and open
+## Release 1.0
 
-Closed: the specification and review table, the bit-exact reference model,
-the full RTL at `LANES = 1` (frozen), the self-checking bench (12 runs, the
-workload run being the power virus) with mutants and coverage passing, the
-four-state reset simulation, the AFE views and GDS abstract, the constraints
-for both modes, scan with its shift simulation, floorplan, power grid, clock
-tree, routing with its ECO stage, the finished GDS with seal ring and fill,
-the hand-off views, and the own IR and clock reports.
+Release 1.0 is the commit that carries this README. Its design files are
+those of the closing run (`3258fdf`, sign-off at `63e6a8f`); later commits
+change only records and documents. The verdict is SIGNOFF OPEN with one
+`tool:` row, so the design is not signed off.
 
-Open, each in `signoff/pending` with its figure where signoff judges it:
+Hand-off views, all written by `make views` into `build/handoff` and loaded
+once in their tools by `make check_views` (13 of 13 clean, `runs/views_load.rst`):
 
-- Setup at the slow corner misses by 0.060 ns at one LMS endpoint, whose
-  nets detour around the look-ahead SRAM row (pending).
-- Three pins exceed the slew limit at the slow corner, and five clock pins
-  exceed 150 ps at the typical corner (pending).
-- DRC: NW.b1 (19 markers) where cells stand 1.9 um from the hist SRAMs,
-  and NW.b (28) and pSD.b (2) where the ECO's filler removal left gaps in
-  the rows along the SRAMs (pending). The fix is a placement halo on the
-  SRAMs and no filler removal, which needs a new placement.
-- clk register skew is 0.889 ns against the 0.6 ns target in the own report:
-  one north-arm branch comes out 0.6 ns late after routing.
-- Signoff counts the bond-pad openings of the 43 signal ports as nets above
-  Metal5 (a `tool:` row; no signal wire runs above Metal5).
-- `make signoff` has not been run end to end from a clean checkout; its
-  stages ran separately (`runs/signoff.rst`).
+| view | file | rebuild |
+|---|---|---|
+| finished GDS with seal ring and fill | `dre_chip.gds` | `make gds views` |
+| LEF abstract | `dre_chip.lef` | `make views` |
+| Liberty per corner (`func`) | `dre_chip_{slow,typ,fast}_func.lib` | `make views` |
+| netlist, with and without physical cells | `dre_chip.v`, `dre_chip_pg.v` | `make views` |
+| SPEF per corner | `dre_chip_{slow,typ,fast}.spef` | `make views` |
+| SDC of each mode | `dre_chip_{func,shift}.sdc` | `make views` |
+| pad order from the database | `pad_order.csv` | `make views` (`flow/pad_order.tcl`) |
+| AFE black-box views | `views/dre_afe.lef`, `views/dre_afe_*.lib`, `build/views/dre_afe.gds`, `build/views/dre_afe.cdl` | `make afe_views`, `make gds` |
+
+Open items:
+
+- `sta_ir` (pending): setup at the slow corner with the 1.25x IR drop as a
+  late derate is -0.052 ns at `u_core/u_bist/engine[3].group_bad[3]`
+  (`hist3` read data into the BIST compare), +0.205 ns without it. The ECO's
+  last routing took back 0.145 ns of its 0.35 ns margin.
+- `routing` `top_layer` (pending, `tool:`): signoff counts the 43 bond-pad
+  openings on TopMetal2 as signal nets above Metal5. No signal wire or guide
+  runs above Metal5 (`check_floorplan` item `routing_above_metal5` stands in).
+- The clock tree's stage count ranges from 13 to 16 (gates and balancing
+  delay cells), and its 2,019 buffers take half the chip's power.
+- The timing model has no usable TDM arcs (`doc/integration.rst`).
+- Signoff's `lock` check was not applicable in the clone, which has no lock
+  beside it; `make test` in the working tree passes it.
+
+Figures on the AFE, the SRAMs' typical-only views and the IR solve are
+estimates, as `runs/ir_report.rst` and `doc/integration.rst` say.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off
-command; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), the IHP
-SG13G2 PDK in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout and Python 3.11
-(standard library only).
+command; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with
+OpenROAD and Yosys (read_slang, and its ABC for the mutant proof), the IHP
+SG13G2 PDK in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout with its Python
+module (`$PYTHON_EXE`), Netgen, and Python 3.11 (standard library only).
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make test` | model self-tests, `signoff --only lock,design,bench,coverage,mutants` and the four-state reset simulation (the CI test command) |
-| `make vectors` | regenerates the bench's expected data from the model |
+| `make vectors` | regenerates the bench's expected data and the workload marks from the model |
 | `make bench` | runs the twelve bench runs in Verilator outside signoff |
+| `make workload_faults` | runs the power-virus workload and three weakened copies, and expects each copy to fail the bench |
+| `make mutant_proof`, `make mutant_proof_fault` | proves that mutant 27 cannot reach a pin, and sees the proof fail on a planted change |
+| `make -f tb/tb.mk xcheck` | four-state reset simulation in Icarus |
 | `make synth`, `make floorplan`, `make place` | the flow stages, results under `build/orfs` |
-| `make check_floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check_floorplan` | holds the placed design to the floorplan and scan targets (L utilization, keep-out, SRAM halo, pin sides, SRAM supplies, routing layers, chains) |
 | `make check_floorplan_faults` | plants each floorplan fault in a copy and expects the check to fail |
 | `make scan_sim`, `make scan_sim_fault` | scan shift through every chain, and the same with one chain broken |
-| `make -f tb/tb.mk xcheck` | four-state reset simulation in Icarus |
 | `make early` | `signoff --early` on the placed database |
 | `make final`, `make eco` | the flow to the routed database, then the ECO stage (variant `eco`) |
 | `make gds` | the finished GDS with AFE abstract, seal ring and fill, in `build/gds` |
 | `make gds_density` | the kit's density rules on the finished GDS |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC) in `build/handoff` |
-| `make report_clocks`, `make report_ir` | own clock-tree and IR reports; `make report_ir_fault` plants a drop and expects a failure |
-| `make signoff` | everything above from a clean checkout, the whole sign-off run and the own reports (outside CI; not yet run end to end, its stages took about 2 h 20 min in all) |
+| `make views` | the hand-off views in `build/handoff` (below) |
+| `make check_views`, `make check_views_fault` | loads every view once in the tool that uses it; the fault target breaks three views in a copy |
+| `make report_clocks` | own clock-tree report: skew, insertion delay, stages by arm and tap, SRAM offsets, clock buffers beside the keep-out |
+| `make report_ir`, `make report_ir_fault` | clock-cell IR drop; the fault target plants a drop and expects a failure |
+| `make ir_report`, `make ir_report_fault` | static IR report on sign-off's solve, by rail, region and SRAM pin, with maps (`runs/ir_report.rst`); four planted faults |
+| `make sta_ir` | setup (slow) and hold (fast) with the 1.25x IR drop as a late derate (`runs/ir_timing.rst`, derivation in `doc/ir_timing.rst`) |
+| `make report_targets`, `make report_targets_fault` | slack at the AFE pins, SPI and TDM ports, and each mode's uncertainty (`runs/targets_timing.rst`) |
+| `make unit_power` | toggle rate and power of each unit at three corners with the sign-off activity (`runs/power_by_unit.rst`) |
+| `make unit_picture`, `make routed_picture` | placement picture by unit and the routed layout picture of the final database |
+| `make bist_final` | gate-level BIST on the final netlist, and a second run with a planted SRAM fault (`runs/bist_final.rst`) |
+| `make signoff` | everything from a clean checkout: flow, ECO, GDS, views, the whole sign-off run and the own reports, with stage times in `build/signoff/times.txt` |
 | `make` | the flow, ECO, finished GDS and hand-off views |
 
 `build/` holds every result and may be a link to another disk.
