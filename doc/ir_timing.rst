@@ -212,6 +212,30 @@ which must belong together: the report checks the database's SHA-256 against
 sign-off's record of its inputs. ``IR_WORK`` holds the intermediate files and
 the timing reports, and ``IR_DOC_DIR`` (``runs``) the report and its maps.
 
+Closure at the drop
+-------------------
+
+Release 1.0 repaired setup in the ECO to a flat margin (0.3 ns, and 0.35 ns in
+its last session) without the factor, kept +0.205 ns, and missed by 0.052 ns
+with the factor at one SRAM read path (``runs/ir_timing.rst`` of that run).
+A flat margin does not cover the SRAM read paths: their 5.6 ns of macro
+clock-to-output takes the factor in full, about 0.26 ns, and ``repair_timing``
+cannot shorten the macro. Three changes followed, each at a cause seen in the
+paths:
+
+* Every ECO session times with the factor applied to the SDC's late cell
+  derates, as ``sta_ir`` does (``ECO_IR_FACTOR``: 1.032 slow, 1.026 fast, the
+  release run's factors rounded up). The margins (0.15 ns, 0.2 ns in the last
+  session) are left for what routing moves, which was up to 0.13 ns.
+* The failing path had an ``o21ai_1`` driving 185 um of wire (0.58 ns), and
+  ``repair_timing`` failed to buffer it (RSZ-0075). After the repair, each
+  endpoint still under the margin has its worst path walked, and a net that a
+  drive-1 cell drives across more than 80 um gets a ``buf_4`` at the driver
+  (``flow/eco_long.tcl``, step ``long``).
+* The SRAM clock offset rose from 0.3 ns to 0.35 ns at placement, which every
+  SRAM read path gains and the SRAM input hold too; the SRAM input setup
+  keeps more than 2 ns.
+
 Limits of the method
 --------------------
 

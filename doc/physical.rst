@@ -746,8 +746,12 @@ places and connects itself.
   below each tap and puts delay buffers ahead of the early taps, up to the
   latest one. It then brings the divided clocks and the gated branches to the
   mean of the ``clk`` registers, balances the test inputs of the clock muxes,
-  and hangs each SRAM clock gate where its SRAM sees ``clk`` 0.3 ns early at
-  placement, which routing turns into 0.35 to 0.45 ns.
+  and hangs each SRAM clock gate where its SRAM sees ``clk`` 0.35 ns early at
+  placement (``SRAM_CLOCK_OFFSET``). Routing moved the offsets by up to 0.07
+  ns further; the specification allows 0.5 ns. Release 1.0 used 0.3 ns (routed
+  0.306 to 0.416 ns); the SRAM read paths then missed setup at the
+  power-virus IR drop (``doc/ir_timing.rst``), and the input setup of the
+  SRAMs keeps more than 2 ns either way.
 
 The specification allows 0.6 ns of skew and 3.5 ns of insertion delay at the
 slow corner. We aim at 0.5 ns and 3.2 ns on the final database, because the

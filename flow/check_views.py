@@ -135,6 +135,62 @@ def timing_facts(item, lines):
 
 
 # NETLIST WITH SUPPLIES
+# CORNER ORDER OF THE TIMING MODELS
+# Written with several corners loaded in one session, the fast model took the slow
+# corner's clock-to-output, which hides hold misses at the level above. The views are
+# written one corner a session; this item reads each output's clock-to-output arcs
+# (first entry of cell_rise and cell_fall) from the three models and wants every arc
+# in all three and slower at slow than at typ than at fast.
+EDGE_ARC = re.compile(r'related_pin : "([^"]+)";\s*timing_type : (rising_edge|falling_edge);(.*?)\n {6}\}', re.S)
+TABLE = re.compile(r'(cell_rise|cell_fall)\([^)]*\)\s*\{\s*index_1\([^)]*\);\s*values\("([^",]+)')
+
+
+def model_arcs(path):
+    arcs = {}
+    with open(path) as handle:
+        text = handle.read()
+    for pin in re.finditer(r'pin\("([^"]+)"\)\s*\{(.*?)\n {4}\}', text, re.S):
+        for arc in EDGE_ARC.finditer(pin.group(2)):
+            for table in TABLE.finditer(arc.group(3)):
+                key = f"{arc.group(1)}->{pin.group(1)} {arc.group(2)} {table.group(1)}"
+                arcs[key] = float(table.group(2))
+    return arcs
+
+
+def model_corners_item(views):
+    item = Item("model_corners", "Python")
+    arcs = {}
+    for corner in CORNERS:
+        path = os.path.join(views, f"{DESIGN}_{corner}_func.lib")
+        if not os.path.isfile(path):
+            item.problems.append(f"no {os.path.basename(path)}")
+            continue
+        arcs[corner] = model_arcs(path)
+        if not arcs[corner]:
+            item.problems.append(f"no clock-to-output arc read from {os.path.basename(path)}")
+    if item.problems:
+        return item
+    keys = set(arcs[CORNERS[0]])
+    for corner in CORNERS[1:]:
+        if set(arcs[corner]) != keys:
+            item.problems.append(f"{corner} has other arcs than {CORNERS[0]}")
+    if item.problems:
+        return item
+    disorder = [key for key in sorted(keys)
+                if not arcs["slow"][key] > arcs["typ"][key] > arcs["fast"][key]]
+    for key in disorder[:4]:
+        item.problems.append(f"{key} slow {arcs['slow'][key]:.3f} typ {arcs['typ'][key]:.3f} "
+                             f"fast {arcs['fast'][key]:.3f} ns out of order")
+    if len(disorder) > 4:
+        item.problems.append(f"{len(disorder) - 4} more out of order")
+    if disorder:
+        return item
+    first = sorted(keys)[0]
+    item.facts.append(f"{len(keys)} arcs ordered slow > typ > fast, e.g. {first} "
+                      f"{arcs['slow'][first]:.3f}/{arcs['typ'][first]:.3f}/{arcs['fast'][first]:.3f} ns")
+    return item
+
+
 def netgen_item(views, work, timeout):
     item = Item(f"{DESIGN}_pg.v", "Netgen")
     kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
@@ -248,10 +304,12 @@ def lef_contents(path):
 
 
 # PLANTED FAULTS
-# A copy of the views links every file but three, which are broken: the LEF loses the
-# end of its macro, the typical SPEF names an SRAM that the netlist lacks, and the
-# pad order loses the clock pad. Each must fail its own item.
-PLANTED = {f"{DESIGN}.lef": f"{DESIGN}.lef", f"{DESIGN}_typ.spef": "typ func", "pad_order.csv": "pad_order.csv"}
+# A copy of the views links every file but four, which are broken: the LEF loses the
+# end of its macro, the typical SPEF names an SRAM that the netlist lacks, the pad
+# order loses the clock pad, and the fast timing model is the slow one. Each must fail
+# its own item.
+PLANTED = {f"{DESIGN}.lef": f"{DESIGN}.lef", f"{DESIGN}_typ.spef": "typ func", "pad_order.csv": "pad_order.csv",
+           f"{DESIGN}_fast_func.lib": "model_corners"}
 
 
 def plant(views, pad_order, folder):
@@ -276,6 +334,9 @@ def plant(views, pad_order, folder):
             target.write(line)
     with open(pad_order) as source, open(os.path.join(folder, "pad_order.csv"), "w") as target:
         target.writelines(line for line in source if not line.startswith("pad_clk,"))
+    with open(os.path.join(views, f"{DESIGN}_slow_func.lib")) as source, \
+            open(os.path.join(folder, f"{DESIGN}_fast_func.lib"), "w") as target:
+        target.write(source.read())
     return renamed
 
 
@@ -303,7 +364,7 @@ def main():
     corners = CORNERS
     if args.plant:
         folder = os.path.join(work, "planted")
-        for name in (f"{DESIGN}.lef", f"{DESIGN}_typ.spef"):
+        for name in (f"{DESIGN}.lef", f"{DESIGN}_typ.spef", f"{DESIGN}_slow_func.lib"):
             if not os.path.isfile(os.path.join(views, name)):
                 print(f"check_views: FAIL missing {name} to plant a fault in")
                 return 1
@@ -322,6 +383,7 @@ def main():
     if "gds" in groups:
         items.append(gds_item(views, lef_size, args.timeout))
     items.append(pad_order_item(pad_order, lef_pins, lef_size))
+    items.append(model_corners_item(views))
 
     lines = [item.line() for item in items]
     failed = [item.name for item in items if item.problems]

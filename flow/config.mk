@@ -88,9 +88,11 @@ export CTS_BUF_DISTANCE = 100
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE := $(SDC_FILE)
-# The SRAM clock gates are hung 0.3 ns early at placement. Routing moved the SRAM pins
-# another 0.06 to 0.11 ns ahead of the registers, and the plan allows 0.5 ns.
-export SRAM_CLOCK_OFFSET = 0.3
+# The SRAM clock gates are hung 0.35 ns early at placement. At 0.3 ns the routed offsets
+# came out at 0.306 to 0.416 ns (routing moved the pins up to 0.12 ns further ahead), and
+# the plan allows 0.5 ns. The read paths bind at the power-virus IR drop (sta_ir, -0.052
+# ns at 0.3 ns), while the SRAM input setup keeps 2.2 ns and input hold gains.
+export SRAM_CLOCK_OFFSET = 0.35
 export CTS_BALANCE_BUFFER = sg13g2_buf_2
 export CTS_BALANCE_STEP = 0.12
 export CTS_BALANCE_TOLERANCE = 0.08

@@ -30,8 +30,44 @@ proc summary {label} {
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# IR DERATE
+# Sign-off's own report sta_ir times the chip with each late cell derate of the SDC
+# raised by the delay factor of the power-virus IR drop. A session given ECO_IR_FACTOR
+# repairs to that condition, so that its margin is left for what routing moves. The
+# SDC's late derates are applied again in their order, the cell part scaled.
+set ir_factor [expr {[info exists ::env(ECO_IR_FACTOR)] ? $::env(ECO_IR_FACTOR) : 1.0}]
+if {![string is double -strict $ir_factor] || $ir_factor < 1.0} {
+  error "eco: ECO_IR_FACTOR '$ir_factor' is not a factor of 1 or more"
+}
+if {$ir_factor > 1.0} {
+  set sdc_file [open $::env(RESULTS_DIR)/$::env(ECO_SDC) r]
+  set derated 0
+  foreach line [split [read $sdc_file] \n] {
+    set call [string trim $line]
+    if {![regexp {^set_timing_derate\s} $call] || ![regexp -- {\s-late(\s|$)} $call]
+        || [regexp -- {\s-net_delay(\s|$)} $call]} {
+      continue
+    }
+    if {![regexp {^(.*\s-late\s+)([0-9]+(\.[0-9]+)?)((\s.*)?)$} $call -> head value -> tail]} {
+      error "eco: cannot read the factor of '$call'"
+    }
+    if {![regexp -- {\s-cell_delay(\s|$)} $call]} {
+      set head "$head-cell_delay "
+    }
+    set scaled "$head[format %.4f [expr {$value * $ir_factor}]]$tail"
+    eval $scaled
+    puts "eco: IR derate: $scaled"
+    incr derated
+  }
+  close $sdc_file
+  if {$derated == 0} {
+    error "eco: $::env(ECO_SDC) sets no late cell derate for ECO_IR_FACTOR"
+  }
+}
+
 extract $::env(RESULTS_DIR)/$::env(ECO_IN).odb $corner $rules
-summary "before, $corner corner, $::env(ECO_SDC)"
+summary "before, $corner corner, $::env(ECO_SDC), late cell derates x$ir_factor"
 
 # SNAPSHOT
 # A net is routed again when a pin of it was added, removed or moved.
@@ -78,6 +114,10 @@ foreach step $::env(ECO_STEPS) {
     }
     hold {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    }
+    long {
+      source [file join [file dirname $::env(RUN_SCRIPT)] eco_long.tcl]
+      buffer_long_nets $::env(ECO_SETUP_MARGIN) $::env(ECO_LONG_NET) $::env(ECO_LONG_BUFFER)
     }
     default {
       error "eco: unknown step $step"
@@ -167,4 +207,4 @@ check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUT)_antennas.log
 # RESULT
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 extract $::env(RESULTS_DIR)/$::env(ECO_OUT).odb $corner $rules
-summary "after, $corner corner, $::env(ECO_SDC)"
+summary "after, $corner corner, $::env(ECO_SDC), late cell derates x$ir_factor"

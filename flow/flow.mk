@@ -114,21 +114,37 @@ report_clocks:
 # ECO ON THE ROUTED DATABASE
 # The routed database is repaired in sessions of one corner each: at the slow corner in
 # functional mode (setup, hold), at the fast corner in shift mode (hold), and at the slow
-# corner again for the setup that routing took back, with a wider margin. Every session
-# repairs slew, capacitance and fanout first, and routes the changed nets again. A last
-# step slots wide supply straps. The result is the eco variant's 5_route.odb, which the
-# flow finishes to 6_final and its GDS.
+# corner again for the setup that routing took back. Every session repairs slew,
+# capacitance and fanout first, and routes the changed nets again. A last step slots
+# wide supply straps. The result is the eco variant's 5_route.odb, which the flow
+# finishes to 6_final and its GDS.
+#
+# Each session times with the late cell derates of its SDC raised by the delay factor of
+# the power-virus IR drop, which sign-off's own report sta_ir applies to the final
+# database. The closing run of release 1.0 derived 1.0319 at the slow corner and 1.0252
+# at the fast one from its drops (runs/ir_timing.rst). The factors here are those,
+# rounded up; sta_ir derives the run's own and judges with it. Repaired to a flat
+# 0.35 ns without the factor, that run kept +0.205 ns and missed by 0.052 ns with it,
+# since the SRAM read paths carry 5.6 ns of macro delay that the factor scales. With the
+# factor in the repair, the margins are left for what routing moves (up to 0.13 ns seen).
+# Paths that repair_timing leaves under the margin get buffers on their long nets from
+# weak gates (flow/eco_long.tcl).
 ECO_VARIANT = eco
 ECO_RESULTS = $(abspath $(ORFS_WORK))/results/ihp-sg13g2/dre_chip/$(ECO_VARIANT)
-ECO_SETUP_MARGIN ?= 0.3
-ECO_LAST_SETUP_MARGIN ?= 0.35
+ECO_IR_FACTOR_SLOW ?= 1.032
+ECO_IR_FACTOR_FAST ?= 1.026
+ECO_SETUP_MARGIN ?= 0.15
+ECO_LAST_SETUP_MARGIN ?= 0.2
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 20
 ECO_CAP_MARGIN ?= 20
+ECO_LONG_NET ?= 80
+ECO_LONG_BUFFER ?= sg13g2_buf_4
 ECO_RUN = $(MAKE) -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk \
           WORK_HOME=$(abspath $(ORFS_WORK)) FLOW_VARIANT=$(ECO_VARIANT) \
           ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-          ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl
+          ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+          ECO_LONG_NET=$(ECO_LONG_NET) ECO_LONG_BUFFER=$(ECO_LONG_BUFFER) RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl
 
 .PHONY: eco
 
@@ -138,11 +154,11 @@ eco: final
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
 	cp $(PROJECT_DIR)/constraints/shift.sdc $(ECO_RESULTS)/eco_shift.sdc
-	$(ECO_RUN) CORNERS=slow ECO_IN=5_eco_in ECO_OUT=5_eco_slow ECO_SDC=5_route.sdc \
-	  ECO_STEPS="design setup hold" RUN_LOG_NAME_STEM=5_4_eco_slow run
-	$(ECO_RUN) CORNERS=fast ECO_IN=5_eco_slow ECO_OUT=5_eco_fast ECO_SDC=eco_shift.sdc \
+	$(ECO_RUN) CORNERS=slow ECO_IN=5_eco_in ECO_OUT=5_eco_slow ECO_SDC=5_route.sdc ECO_IR_FACTOR=$(ECO_IR_FACTOR_SLOW) \
+	  ECO_STEPS="design setup long hold" RUN_LOG_NAME_STEM=5_4_eco_slow run
+	$(ECO_RUN) CORNERS=fast ECO_IN=5_eco_slow ECO_OUT=5_eco_fast ECO_SDC=eco_shift.sdc ECO_IR_FACTOR=$(ECO_IR_FACTOR_FAST) \
 	  ECO_STEPS="design hold" RUN_LOG_NAME_STEM=5_5_eco_fast run
-	$(ECO_RUN) CORNERS=slow ECO_IN=5_eco_fast ECO_OUT=5_route ECO_SDC=5_route.sdc \
-	  ECO_STEPS="design setup" ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) RUN_LOG_NAME_STEM=5_6_eco_setup run
+	$(ECO_RUN) CORNERS=slow ECO_IN=5_eco_fast ECO_OUT=5_route ECO_SDC=5_route.sdc ECO_IR_FACTOR=$(ECO_IR_FACTOR_SLOW) \
+	  ECO_STEPS="design setup long" ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) RUN_LOG_NAME_STEM=5_6_eco_setup run
 	$(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco_layout.tcl RUN_LOG_NAME_STEM=5_7_eco_layout run
 	$(ECO_RUN) do-finish do-gds
