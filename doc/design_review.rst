@@ -277,7 +277,8 @@ those changes from the requirements and the changed physical plan alone.
      - Per-tap arrivals are reported on the final database with the flow's
        SPEF.
      - ``flow/report_clocks.tcl`` tap table, skew 0.6 ns and insertion
-       3.5 ns on the final database (0.464 and 2.946 ns, closing run); hold
+       3.5 ns on the final database (0.502 and 2.951 ns, release 1.1 run; 0.464
+       and 2.946 ns in release 1.0); hold
        at every corner in signoff ``slack`` (passes)
    * - DR-28
      - Cuts through the lane channel and the inner corner leave one-cycle

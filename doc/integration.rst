@@ -288,49 +288,49 @@ slow corner and 0.88 at the fast one. There is no crosstalk delay analysis.
      - run
    * - power, workload, typical corner
      - 51.8 mW
-     - signoff ``power``, closing run
+     - signoff ``power``, release 1.1 run
    * - static IR drop VDD, 1x / 1.25x
-     - 0.331% (3.97 mV) / 0.413%
-     - signoff ``ir``, ``make ir_report``, closing run
+     - 0.331% (3.97 mV) / 0.414%
+     - signoff ``ir``, ``make ir_report``, release 1.1 run
    * - static IR drop VSS, 1x / 1.25x
      - 0.340% (4.08 mV) / 0.425%
-     - signoff ``ir``, ``make ir_report``, closing run
+     - signoff ``ir``, ``make ir_report``, release 1.1 run
    * - IR drop at clock-tree cells, 1.25x
      - 0.425%
-     - ``make report_ir``, closing run
+     - ``make report_ir``, release 1.1 run
    * - setup WNS, ``func``, slow / typical / fast
-     - +0.205 / +2.580 / +3.344 ns
-     - signoff ``slack``, closing run
+     - +0.379 / +2.485 / +3.288 ns
+     - signoff ``slack``, release 1.1 run
    * - hold WNS, ``func``, slow / typical / fast
-     - +0.069 / +0.065 / +0.050 ns
-     - signoff ``slack``, closing run
+     - +0.127 / +0.105 / +0.058 ns
+     - signoff ``slack``, release 1.1 run
    * - setup WNS, ``shift``, slow / typical / fast
-     - +1.189 / +4.476 / +6.187 ns
-     - signoff ``slack``, closing run
+     - +1.207 / +4.494 / +6.201 ns
+     - signoff ``slack``, release 1.1 run
    * - hold WNS, ``shift``, slow / typical / fast
-     - +0.069 / +0.065 / +0.050 ns
-     - signoff ``slack``, closing run
+     - +0.127 / +0.105 / +0.058 ns
+     - signoff ``slack``, release 1.1 run
    * - setup at the slow corner with the 1.25x IR drop as a derate,
        ``func`` / ``shift``
-     - -0.052 / +0.928 ns (one endpoint in ``func``, open)
-     - ``make sta_ir``, closing run
+     - +0.134 / +0.946 ns
+     - ``make sta_ir``, release 1.1 run
    * - hold at the fast corner with the IR derate, ``func`` / ``shift``
-     - +0.033 / +0.033 ns
-     - ``make sta_ir``, closing run
+     - +0.050 / +0.050 ns
+     - ``make sta_ir``, release 1.1 run
    * - ``clk`` insertion delay / register skew, slow corner
-     - 2.946 / 0.464 ns
-     - ``make report_clocks``, closing run
+     - 2.951 / 0.502 ns
+     - ``make report_clocks``, release 1.1 run
    * - DRC
      - clean (the kit's 947 bond-pad markers not counted)
-     - signoff ``drc``, closing run
+     - signoff ``drc``, release 1.1 run
 
-The closing run is ``make signoff`` from a fresh clone (``runs/closure.rst``).
-Its verdict is SIGNOFF OPEN, with only the bond-pad row of ``routing`` open.
-With the IR derate, setup at the slow corner misses by 0.052 ns at one BIST
-compare register behind ``hist3``'s read data, so the chip is not signed off
-for timing at the power-virus load (``runs/ir_timing.rst``). In shift mode the
-worst path at the slow corner is the ``tdm_ovl[1]`` output with 10 pF, which
-the tester strobes 10 ns before the next 40 ns edge.
+The release 1.1 run is ``make signoff`` from a fresh clone
+(``runs/closure.rst``). Its verdict is SIGNOFF OPEN, with only the bond-pad
+row of ``routing`` open. With the IR derate, every mode keeps positive slack;
+the tightest path is ``look1``'s read data into the BIST compare, +0.134 ns at
+the slow corner (``runs/ir_timing.rst``). Release 1.0 missed there by 0.052
+ns. In shift mode the worst paths at the slow corner are the TDM outputs with
+10 pF (+1.207 ns), which the tester strobes 10 ns before the next 40 ns edge.
 
 Noise measures around the AFE
 -----------------------------
@@ -347,7 +347,7 @@ Noise measures around the AFE
 * The analog pads face their AFE pins, so each analog wire runs straight
   across the 40 um gap between pad and macro.
 * Clock buffers are no denser next to the keep-out than elsewhere. In the
-  closing run the tree has 2,019 buffers, 776 per mm2 over the L and 542
+  release 1.1 run the tree has 2,024 buffers, 778 per mm2 over the L and 542
   per mm2 within 100 um of the keep-out, none on it (``make report_clocks``
   fails above twice the average).
 * ``mclk`` is the only clock that enters the AFE, and it is held low in test

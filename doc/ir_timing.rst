@@ -9,9 +9,10 @@ derate on cell delays, sized from the worst static drop of each rail at 1.25
 times the power-virus power and from the kit's own Liberty at two supplies.
 ``runs/ir_report.rst`` gives the drops and ``runs/ir_timing.rst`` the timing
 that results. The derivation below was made on the drops of the first pass
-(commit ``f59ae4f``, 9.72 mV in all). The closing run's drops (4.96 mV on VDD
-and 5.10 mV on VSS, 10.05 mV) give 1.0319 at the slow corner and 1.0252 at
-the fast one by the same method, and ``make sta_ir`` applies those
+(commit ``f59ae4f``, 9.72 mV in all). Release 1.0's drops (4.96 mV on VDD
+and 5.10 mV on VSS, 10.05 mV) gave 1.0319 at the slow corner and 1.0252 at
+the fast one by the same method, and release 1.1's (4.97 and 5.10 mV, 10.06
+mV) give 1.0320 and 1.0252, which ``make sta_ir`` applies
 (``runs/ir_timing.rst``).
 
 Supply drop

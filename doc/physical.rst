@@ -747,8 +747,9 @@ places and connects itself.
   latest one. It then brings the divided clocks and the gated branches to the
   mean of the ``clk`` registers, balances the test inputs of the clock muxes,
   and hangs each SRAM clock gate where its SRAM sees ``clk`` 0.35 ns early at
-  placement (``SRAM_CLOCK_OFFSET``). Routing moved the offsets by up to 0.07
-  ns further; the specification allows 0.5 ns. Release 1.0 used 0.3 ns (routed
+  placement (``SRAM_CLOCK_OFFSET``). Routing moved the offsets by up to 0.13
+  ns further (0.336 to 0.499 ns in release 1.1, ``look3`` the latest); the
+  specification allows 0.5 ns. Release 1.0 used 0.3 ns (routed
   0.306 to 0.416 ns); the SRAM read paths then missed setup at the
   power-virus IR drop (``doc/ir_timing.rst``), and the input setup of the
   SRAMs keeps more than 2 ns either way.

@@ -215,9 +215,137 @@ Left open
 * ``sta_ir``: with the 1.25x IR drop as a late derate, setup at the slow
   corner in ``func`` misses by 0.052 ns at
   ``u_core/u_bist/engine[3].group_bad[3]`` (``hist3`` read data into the BIST
-  compare). The ECO's last routing took 0.145 ns of its 0.35 ns margin back.
-  A wider margin on SRAM read paths, or a repair after the last routing, is
-  the fix; not run for want of time. Pending row ``sta_ir``.
+  compare). This record first said that the ECO's last routing took 0.145 ns
+  of its 0.35 ns margin back; the session logs show that ``repair_timing``
+  stopped at +0.080 ns on that path (RSZ-0062) and routing then gave +0.205
+  ns. Fixed in release 1.1 (below).
 * ``routing`` ``top_layer``: the ``tool:`` row (bond-pad openings counted as
   signal nets above Metal5), tried again in this run with the same result.
   ``check_floorplan`` item ``routing_above_metal5`` stands in.
+
+Release 1.1: closure at the IR drop
+-----------------------------------
+
+Release 1.0's one own miss was ``sta_ir`` (-0.052 ns). The path and its fix
+are in ``runs/ir_timing.rst`` and ``doc/ir_timing.rst`` ("Closure at the
+drop"): the ECO times every session with the IR factor on the late cell
+derates (1.032 slow, 1.026 fast) and margins of 0.15 and 0.2 ns; after its
+setup repair, long nets (over 80 um) from drive-1 gates on paths still under
+the margin get a ``buf_4`` (``flow/eco_long.tcl``); the SRAM clock offset at
+placement rose from 0.3 to 0.35 ns. ``check_views`` gained the corner order
+of the timing models (``runs/views_load.rst``).
+
+A trial first ran the flow from the tree onward in a copy of release 1.0's
+build (its synthesis and placement have the same inputs), 52 min to the ECO's
+end. Its figures were recorded with ``signoff run --only
+slack,power,routing,exceptions,size --record`` and committed as ``d02c998``.
+
+The release run: ``make signoff`` in a fresh clone with an empty ``build/``,
+started at ``1932586`` and fast-forwarded before its sign-off stage to
+``d02c998`` (only ``runs/signoff.csv`` changed). 14 threads throughout,
+124 min 50 s in all. Every ECO figure equalled the trial's, as the flow
+repeats exactly at a fixed thread count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - ``make eco`` (synthesis to routing, three ECO sessions, finish)
+     - 3,464 s
+   * - ``make gds``
+     - 131 s
+   * - ``make views``
+     - 200 s
+   * - ``make signoff_run`` (``signoff run -j 14``)
+     - 2,874 s (drc 2,865 s)
+   * - own reports
+     - 820 s
+
+Verdict: **SIGNOFF OPEN**, 28 checks passed, ``routing`` open on its
+``tool:`` row only. ``lock`` was not applicable in the clone. Every own report
+passed, ``make signoff`` exited with 0.
+
+::
+
+    SIGNOFF OPEN dre_chip (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+    sta_ir: PASS func slow setup
+    sta_ir: PASS func fast hold
+    sta_ir: PASS shift slow setup
+    sta_ir: PASS shift fast hold
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup WNS ``func`` slow / typ / fast (ns)
+     - +0.205 / +2.580 / +3.344
+     - +0.379 / +2.485 / +3.288
+   * - setup WNS ``shift`` slow / typ / fast (ns)
+     - +1.189 / +4.476 / +6.187
+     - +1.207 / +4.494 / +6.201
+   * - hold WNS ``func`` slow / typ / fast (ns)
+     - +0.069 / +0.065 / +0.050
+     - +0.127 / +0.105 / +0.058
+   * - hold WNS ``shift`` slow / typ / fast (ns)
+     - +0.069 / +0.065 / +0.050
+     - +0.127 / +0.105 / +0.058
+   * - with the IR derate: ``func`` / ``shift`` setup slow, hold fast (ns)
+     - -0.052 / +0.928, +0.033
+     - +0.134 / +0.946, +0.050
+   * - ECO: ``func`` slow setup with the IR factor, before / after
+     - not measured
+     - -0.170 / +0.134 ns
+   * - DRC, LVS, routing
+     - 0 markers, 28 of 28, 0 violations and 0 opens
+     - 0 markers, 28 of 28, 0 violations and 0 opens
+   * - electrical, clock-pin slew typ
+     - 19 of 19, 108.8 ps
+     - 19 of 19, 100.6 ps
+   * - clk skew / insertion, slow (``flow/report_clocks.tcl``)
+     - 0.464 / 2.946 ns
+     - 0.502 / 2.951 ns
+   * - SRAM clock offsets
+     - 0.306 to 0.416 ns
+     - 0.336 to 0.499 ns
+   * - clock buffers, per mm2 over the L / near the keep-out
+     - 2,019, 776 / 542
+     - 2,024, 778 / 542
+   * - IR VDD / VSS at 1.25x, clock cells
+     - 0.413% / 0.425%, 0.425%
+     - 0.414% / 0.425%, 0.425%
+   * - power, typical (sign-off; ``make unit_power``)
+     - 51.8 mW; 52.34 mW, clock tree 26.2 mW
+     - 51.8 mW; 52.33 mW, clock tree 26.1 mW
+   * - standard cells, L utilization
+     - 41,784 (866,425 um2), 53.7%
+     - 41,785 (866,151 um2), 53.7%
+   * - signal wire
+     - 2.53 m
+     - 2.53 m
+
+The clk skew rose to 0.502 ns, 2 ps over the project's aim and within the
+specification's 0.6 ns, and ``look3``'s SRAM clock came out 0.499 ns early,
+1 ps inside the specification's 0.5 ns: routing moved the offsets by up to
+0.13 ns beyond the 0.35 ns hung at placement (``look3`` 0.371 ns at the tree).
+A larger offset is therefore not open without a trim after routing.
+
+Own reports on the release 1.1 database: ``report_ir`` PASS and its planted
+fault fails, ``report_clocks`` PASS, ``scan_sim`` PASS (4 x 1,939),
+``ir_report`` PASS and its four faults fail, ``sta_ir`` PASS, ``unit_power``
+PASS (52.33 mW against 51.82 mW), ``check_views`` PASS (14 of 14),
+``report_targets`` PASS, ``unit_picture`` written. Run by hand on the same
+build afterwards: ``make bist_final`` (nine SRAMs pass, planted ``look2`` cell
+reported, 12 min 10 s), ``make check_views_fault`` (four planted faults, each
+reported), ``make unit_power_fault`` (fails as it must, +6.3%, after its
+fault was turned round; ``runs/power_by_unit.rst``), ``make util_l`` (53.7%).
+
+Left open
+---------
+
+* ``routing`` ``top_layer``: the ``tool:`` row, retried with signoff 1.6d on
+  the release 1.0 database and in this run with the same 43 ports.
+* The clock tree: 13 to 16 stages, 2,024 buffers at half the chip's power,
+  0.502 ns of skew.

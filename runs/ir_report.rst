@@ -3,8 +3,8 @@ Static IR drop at the power-virus load
 
 This file is written by ``flow/ir_report.py`` (``make ir_report``) from the sign-off solve in
 ``build/signoff/dre_chip/ir`` and the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 55ed6aeb6068, the one that
-sign-off ran on), with the repository at commit 63e6a8f. Edit the script, not this file.
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 933c0d8ca31e, the one that
+sign-off ran on), with the repository at commit d02c998. Edit the script, not this file.
 
 The solve
 ---------
@@ -32,13 +32,13 @@ same rails. Where a filler and a cell that draws current drop the same, the cell
      - limit
      - where
    * - VDD
-     - 146,928
+     - 146,948
      - 3.97 mV (0.331%)
-     - 4.96 mV (0.413%)
+     - 4.97 mV (0.414%)
      - 2.0%
-     - ``u_core/u_fir/coef_read[13]$_DFF_PN0_`` (sg13g2_sdfrbpq_1) at (755, 510), west arm, south end
+     - ``clkbuf_3_6__f_clk_branch_000000_1_net`` (sg13g2_buf_16) at (762, 511), west arm, south end
    * - VSS
-     - 146,919
+     - 146,939
      - 4.08 mV (0.340%)
      - 5.10 mV (0.425%)
      - 2.0%
@@ -67,10 +67,10 @@ of the L above the keep-out and outside the zone. Each figure is the worst termi
      - 0.367%
      - ``clkbuf_3_7__f_clk_branch_000111_1_net`` (sg13g2_buf_16) at (1,004, 1,040)
      - 0.351%
-     - ``clkbuf_0_clk_branch_100001_1_net_regs`` (sg13g2_buf_16) at (1,111, 1,134)
+     - ``clkbuf_leaf_20_u_core/u_cic/ring_clk`` (sg13g2_buf_16) at (814, 975)
    * - west arm, south end
-     - 0.413%
-     - ``u_core/u_fir/coef_read[13]$_DFF_PN0_`` (sg13g2_sdfrbpq_1) at (755, 510)
+     - 0.414%
+     - ``clkbuf_3_6__f_clk_branch_000000_1_net`` (sg13g2_buf_16) at (762, 511)
      - 0.425%
      - ``clkbuf_0_clk_branch_000000_1_net`` (sg13g2_buf_16) at (700, 521)
    * - west arm, north part
@@ -158,7 +158,7 @@ is not in the model. Figures at 1.25x.
 Clock cells
 -----------
 
-The database holds 2,099 cells that drive a clock net: tree buffers, clock gates, muxes and
+The database holds 2,104 cells that drive a clock net: tree buffers, clock gates, muxes and
 inverters. The clock pads are left out, as their current is.
 
 .. list-table::
@@ -169,7 +169,7 @@ inverters. The clock pads are left out, as their current is.
      - limit
      - where
    * - VDD
-     - 0.413%
+     - 0.414%
      - 1.5%
      - ``clkbuf_3_6__f_clk_branch_000000_1_net`` (sg13g2_buf_16) at (762, 511)
    * - VSS
@@ -217,7 +217,7 @@ matter here.
      - 1.36
      - 0.90
      - 1.22
-     - 0.505%
+     - 0.506%
      - 0.519%
    * - fast
      - 0.77
@@ -241,7 +241,7 @@ Left out and estimated
 - Dynamic drop. The load is the workload's average power, so current peaks at clock edges and the
   charge held in decoupling and well capacitance are not modelled.
 - The SRAMs' grids inside each macro, as above.
-- The AFE's digital supply current (0.0023 mW) comes from its abstract Liberty view, which is an
+- The AFE's digital supply current (0.0024 mW) comes from its abstract Liberty view, which is an
   estimate until the AFE has a characterized one.
 - Power, and so current, comes from typical-corner models only. The other corners are scaled from it
   as above.

@@ -1,31 +1,30 @@
 Timing at the power-virus load
 ==============================
 
-This run times the final database of the closing run (``runs/closure.rst``,
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb``) with the worst
-static drop of each rail at 1.25 times the power-virus power applied as a
-late cell derate, on top of the 5% on-chip variation of the mode SDCs.
-``doc/ir_timing.rst`` derives the derate. The drops come from sign-off's
+This run times the final database of the release 1.1 run
+(``runs/closure.rst``, ``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb``)
+with the worst static drop of each rail at 1.25 times the power-virus power
+applied as a late cell derate, on top of the 5% on-chip variation of the mode
+SDCs. ``doc/ir_timing.rst`` derives the derate. The drops come from sign-off's
 ``ir`` solve of the same database, whose report is ``runs/ir_report.rst``.
 ``make sta_ir`` ran as one of the own reports of ``make signoff``.
 
-Verdict: **fail**. The functional mode misses setup at the slow corner by
-0.052 ns at one endpoint, ``u_core/u_bist/engine[3].group_bad[3]``, the BIST
-compare register behind ``hist3``'s read data, which has +0.205 ns without the
-derate. Hold holds at the fast corner in both modes, and shift-mode setup
-keeps +0.928 ns.
+Verdict: **pass**. Every mode keeps positive slack with the derate: setup at
+the slow corner +0.134 ns (``func``) and +0.946 ns (``shift``), hold at the
+fast corner +0.050 ns in both modes.
 
 Derate
 ------
 
 ::
 
-    ir_derate: slow late cell factor 1.0319
+    ir_derate: supply drop 4.97 mV (VDD) + 5.10 mV (VSS) = 10.06 mV
+    ir_derate: slow late cell factor 1.0320
     ir_derate: fast late cell factor 1.0252
 
 The supply drop is the worst VDD drop plus the worst VSS rise at 1.25 times
-(0.413% and 0.425% of 1.2 V, 10.1 mV). The late cell derates of ``func.sdc``
-and ``shift.sdc`` become 1.0835 at the slow corner and 1.0765 at the fast
+(0.414% and 0.425% of 1.2 V, 10.06 mV). The late cell derates of ``func.sdc``
+and ``shift.sdc`` become 1.0836 at the slow corner and 1.0765 at the fast
 one. Early and net derates stay as written.
 
 Results
@@ -44,48 +43,97 @@ matches sign-off's ``slack`` figures for the same database.
      - endpoints failing
    * - ``func``
      - setup, slow
-     - WNS +0.205, TNS 0
-     - WNS -0.052, TNS -0.052
-     - 0, then 1
+     - WNS +0.379, TNS 0
+     - WNS +0.134, TNS 0
+     - 0
    * - ``func``
      - hold, fast
+     - WNS +0.058
      - WNS +0.050
-     - WNS +0.033
      - 0
    * - ``shift``
      - setup, slow
-     - WNS +1.189
-     - WNS +0.928
+     - WNS +1.207
+     - WNS +0.946
      - 0
    * - ``shift``
      - hold, fast
+     - WNS +0.058
      - WNS +0.050
-     - WNS +0.033
      - 0
 
 Each session also reports its corner's other check with the derate, which is
-not judged: hold at the slow corner is +0.036 ns in both modes, and setup at
-the fast corner is +3.302 ns (``func``) and +6.103 ns (``shift``).
+not judged: hold at the slow corner is +0.091 ns in both modes, and setup at
+the fast corner is +3.245 ns (``func``) and +6.117 ns (``shift``).
 
 ::
 
-    sta_ir: func slow setup WNS -0.052 ns TNS -0.052 ns, endpoints failing 1, with late cell derates x1.0319 (3)
-    sta_ir: func slow endpoint u_core/u_bist/engine[3].group_bad[3]$_DFF_PN0_/D slack -0.052 ns
-    sta_ir: FAIL func slow setup slack -0.052 ns
+    sta_ir: func slow setup WNS 0.134 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0320 (3)
+    sta_ir: func slow setup SDC alone WNS 0.379 ns TNS 0.000 ns, endpoints failing 0
+    sta_ir: PASS func slow setup
+    sta_ir: func fast hold WNS 0.050 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0252 (3)
+    sta_ir: PASS func fast hold
+    sta_ir: shift slow setup WNS 0.946 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0320 (3)
+    sta_ir: PASS shift slow setup
+    sta_ir: shift fast hold WNS 0.050 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0252 (3)
+    sta_ir: PASS shift fast hold
 
-Cause
------
+The worst derated setup path is again an SRAM read into the BIST compare:
+``look1`` read data into ``u_core/u_bist/engine[6].group_bad[1]`` (+0.134 ns),
+then +0.149 and +0.168 ns on the next endpoints. A session of
+``flow/sta_ir.tcl`` with ``report_checks -through`` each SRAM's ``A_DOUT``
+pins added (run by hand, not a make target) gave the worst derated read path
+of each SRAM:
 
-The ECO repairs setup to a 0.35 ns margin in its last session, but the
-routing of that session gave back 0.145 ns on this path (+0.205 ns after it),
-and the derate takes 0.257 ns. The closure margin was too small for a path of
-an SRAM read, whose 5 ns clock-to-output carries the derate in full. The fix
-is a larger last-session margin on SRAM read paths or a repair after the last
-routing. It was not run, because a new run of the flow and sign-off takes
-about 2 h 20 min (``runs/closure.rst``).
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - hist0
+     - hist1
+     - hist2
+     - hist3
+     - coef
+     - look0
+     - look1
+     - look2
+     - look3
+   * - read setup with IR derate (ns)
+     - +0.204
+     - +0.346
+     - +0.254
+     - +0.268
+     - +0.538
+     - +0.453
+     - +0.134
+     - +0.471
+     - +0.236
+
+Release 1.0 and the fix
+-----------------------
+
+Release 1.0 (commit ``3258fdf``) missed here by 0.052 ns, at one endpoint,
+``u_core/u_bist/engine[3].group_bad[3]`` behind ``hist3``'s read data (+0.205
+ns without the derate). The record of that run said that the last ECO
+session's routing gave back 0.145 ns of a 0.35 ns margin. The session logs
+show otherwise: ``repair_timing`` stopped at +0.080 ns on that path against
+the 0.35 ns margin (RSZ-0062, after RSZ-0075 on its rebuffering), and the
+routing then took it to +0.205 ns. The cause was that the repair could not
+shorten the path and that a flat margin does not scale with an SRAM read,
+whose 5.6 ns of macro delay takes the derate in full (0.26 ns). The path held
+an ``o21ai_1`` driving 185 um of wire (0.58 ns).
+
+The fix (``doc/ir_timing.rst``, section "Closure at the drop") puts the IR
+factor into every ECO session's timing, buffers long nets from drive-1 gates
+on paths that the repair leaves under the margin, and clocks the SRAMs 0.35
+ns early at placement in place of 0.3 ns. On the same placement the routed
+database read -0.170 ns with the factor before the ECO; the first session
+buffered the ``o21ai_1`` net of ``engine[3].group_bad[3]`` (which now keeps
++0.268 ns with the derate) and ended at +0.131 ns, and the last at +0.134 ns,
+which sign-off's extraction confirms.
 
 First pass
 ----------
 
 On commit ``f59ae4f`` the same check gave -0.297 ns at ``u_lms/high_hold[22]``
-(six endpoints failing), the LMS detour that the closing run removed.
+(six endpoints failing), the LMS detour that release 1.0 removed.

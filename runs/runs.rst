@@ -95,3 +95,21 @@ Runs
      - 0
      - 866,425 um2 cells, L 53.7%, 51.8 mW
 
+   * - ``ir_trial`` (``closure.rst``)
+     - ``11b7191`` flow files, in a copy of the ``closing`` build
+     - clock tree to ECO, reusing the closing placement
+     - +0.379 (``func`` slow); +0.134 with the IR factor in the ECO
+     - 0.000
+     - +0.058
+     - routed, not checked
+     - not run
+     - figures recorded in ``runs/signoff.csv`` (``d02c998``)
+   * - ``release_1.1`` (``closure.rst``)
+     - ``1932586``, sign-off at ``d02c998``
+     - fresh clone, ``make signoff``: SIGNOFF OPEN (tool row only)
+     - +0.379 (``func`` slow); +0.134 with the IR derate
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - 866,151 um2 cells, L 53.7%, 51.8 mW

@@ -2,8 +2,8 @@ Interface timing
 ================
 
 This file is written by ``flow/targets_table.py`` (``make report_targets``) from the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 55ed6aeb6068) with the parasitics of its sign-off run in
-``build/signoff/dre_chip``, with the repository at commit 63e6a8f. Edit the scripts, not
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 933c0d8ca31e) with the parasitics of its sign-off run in
+``build/signoff/dre_chip``, with the repository at commit d02c998. Edit the scripts, not
 this file.
 
 Each mode is timed with its own SDC as sign-off times it: the kit Liberty of the corner, propagated
@@ -50,40 +50,40 @@ Results
      - ``shift`` setup, slow (ns)
      - ``shift`` hold, fast (ns)
    * - AFE inputs
-     - +77.134
-     - +81.499
+     - +77.062
+     - +81.506
      - not timed, ``u_afe/mclk`` at 0
      - not timed, ``u_afe/mclk`` at 0
    * - AFE outputs
-     - +76.994
-     - +81.338
+     - +77.011
+     - +81.327
      - not timed, ``u_afe/mclk`` at 0
      - not timed, ``u_afe/mclk`` at 0
    * - SPI inputs
-     - +1.178
-     - +25.129
-     - +27.201
-     - +0.215
+     - +1.000
+     - +25.229
+     - +27.027
+     - +0.287
    * - SPI output
-     - +18.891
-     - +2.238
-     - +21.761
-     - +2.689
+     - +18.805
+     - +2.265
+     - +21.670
+     - +2.709
    * - TDM outputs
-     - +6.385
+     - +6.383
      - +36.749
-     - +1.189
-     - +22.740
+     - +1.207
+     - +22.728
    * - whole design (not judged)
-     - +0.205
-     - +0.050
-     - +1.189
-     - +0.050
+     - +0.379
+     - +0.058
+     - +1.207
+     - +0.058
    * - sign-off's ``slack``
-     - +0.205
-     - +0.050
-     - +1.189
-     - +0.050
+     - +0.379
+     - +0.058
+     - +1.207
+     - +0.058
    * - clock uncertainty
      - 0.220
      - 0.050
@@ -109,55 +109,55 @@ Worst endpoints
      - clocks
    * - ``func`` setup
      - AFE inputs
-     - +77.134
+     - +77.062
      - ``u_core/u_afe_port/afe_enable[5]$_DFF_NN0_/Q``
      - ``u_afe/enable[5]``
      - mod_clk to mod_clk
    * - ``func`` setup
      - AFE outputs
-     - +76.994
-     - ``u_afe/data_low[12]``
-     - ``u_core/u_afe_port/afe_word[28]$_DFF_NN0_/D``
+     - +77.011
+     - ``u_afe/data_low[14]``
+     - ``u_core/u_afe_port/afe_word[30]$_DFF_NN0_/D``
      - mod_clk to mod_clk
    * - ``func`` setup
      - SPI inputs
-     - +1.178
+     - +1.000
      - ``spi_mosi``
      - ``u_core/u_spi/rd_hold_addr[0]$_SDFFE_PN0P_/D``
      - spi_sclk to spi_sclk
    * - ``func`` setup
      - SPI output
-     - +18.891
+     - +18.805
      - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
      - ``spi_miso``
      - spi_sclk to spi_sclk
    * - ``func`` setup
      - TDM outputs
-     - +6.385
+     - +6.383
      - ``u_core/u_tdm/tdm_ovl[1]$_DFFE_NN0P_/Q``
      - ``tdm_ovl[1]``
      - bclk to tdm_bclk
    * - ``func`` hold
      - AFE inputs
-     - +81.499
+     - +81.506
      - ``u_core/u_afe_port/afe_enable[1]$_DFF_NN0_/Q``
      - ``u_afe/enable[1]``
      - mod_clk to mod_clk
    * - ``func`` hold
      - AFE outputs
-     - +81.338
-     - ``u_afe/data_high[5]``
-     - ``u_core/u_afe_port/afe_word[5]$_DFF_NN0_/D``
+     - +81.327
+     - ``u_afe/data_low[2]``
+     - ``u_core/u_afe_port/afe_word[18]$_DFF_NN0_/D``
      - mod_clk to mod_clk
    * - ``func`` hold
      - SPI inputs
-     - +25.129
+     - +25.229
      - ``spi_cs_n``
      - ``u_core/u_spi/spi_miso$_DFF_PN0_/RESET_B``
      - spi_sclk to spi_sclk
    * - ``func`` hold
      - SPI output
-     - +2.238
+     - +2.265
      - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
      - ``spi_miso``
      - spi_sclk to spi_sclk
@@ -169,37 +169,37 @@ Worst endpoints
      - bclk to tdm_bclk
    * - ``shift`` setup
      - SPI inputs
-     - +27.201
+     - +27.027
      - ``spi_mosi``
      - ``u_core/u_spi/rd_hold_addr[0]$_SDFFE_PN0P_/D``
      - clk to clk
    * - ``shift`` setup
      - SPI output
-     - +21.761
+     - +21.670
      - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
      - ``spi_miso``
      - clk to clk
    * - ``shift`` setup
      - TDM outputs
-     - +1.189
+     - +1.207
      - ``u_core/u_tdm/tdm_ovl[1]$_DFFE_NN0P_/Q``
      - ``tdm_ovl[1]``
      - clk to clk
    * - ``shift`` hold
      - SPI inputs
-     - +0.215
+     - +0.287
      - ``spi_mosi``
      - ``u_core/u_spi/shift_in[0]$_DFF_PN0_/D``
      - clk to clk
    * - ``shift`` hold
      - SPI output
-     - +2.689
+     - +2.709
      - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
      - ``spi_miso``
      - clk to clk
    * - ``shift`` hold
      - TDM outputs
-     - +22.740
+     - +22.728
      - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
      - ``tdm_data``
      - clk to clk

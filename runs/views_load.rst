@@ -1,10 +1,10 @@
 Hand-off views loaded in their tools
 ====================================
 
-We loaded each view of ``build/handoff``, written by ``make views`` from the
-final database of the closing run (``runs/closure.rst``), once in the tool
-that uses it, with ``flow/check_views.py`` (``make check_views``, one of the
-own reports of ``make signoff``). The pad order is now written by
+Each view of ``build/handoff``, written by ``make views`` from the final
+database of the release 1.1 run (``runs/closure.rst``), was loaded once in the
+tool that uses it, with ``flow/check_views.py`` (``make check_views``, one of
+the own reports of ``make signoff``). The pad order is written by
 ``make views`` from the database (``flow/pad_order.tcl``).
 
 .. code-block:: text
@@ -13,20 +13,33 @@ own reports of ``make signoff``). The pad order is now written by
    dre_chip_slow_func.lib   OpenSTA   pass  cell dre_chip, 57 pins, 17 arc sets; 2 x Warning 1212, timing group from output port
    dre_chip_typ_func.lib    OpenSTA   pass  cell dre_chip, 57 pins, 17 arc sets; 2 x Warning 1212, timing group from output port
    dre_chip_fast_func.lib   OpenSTA   pass  cell dre_chip, 57 pins, 17 arc sets; 2 x Warning 1212, timing group from output port
-   slow func                OpenSTA   pass  setup WNS 0.205 ns, TNS 0.000 ns, hold WNS 0.069 ns; 322 drivers without parasitics, 0 partly annotated
-   slow shift               OpenSTA   pass  setup WNS 1.189 ns, TNS 0.000 ns, hold WNS 0.069 ns
-   typ func                 OpenSTA   pass  setup WNS 2.580 ns, TNS 0.000 ns, hold WNS 0.065 ns
-   typ shift                OpenSTA   pass  setup WNS 4.476 ns, TNS 0.000 ns, hold WNS 0.065 ns
-   fast func                OpenSTA   pass  setup WNS 3.344 ns, TNS 0.000 ns, hold WNS 0.050 ns
-   fast shift               OpenSTA   pass  setup WNS 6.187 ns, TNS 0.000 ns, hold WNS 0.050 ns
+   slow func                OpenSTA   pass  setup WNS 0.379 ns, TNS 0.000 ns, hold WNS 0.127 ns; 322 drivers without parasitics, 0 partly annotated
+   slow shift               OpenSTA   pass  setup WNS 1.207 ns, TNS 0.000 ns, hold WNS 0.127 ns
+   typ func                 OpenSTA   pass  setup WNS 2.485 ns, TNS 0.000 ns, hold WNS 0.105 ns
+   typ shift                OpenSTA   pass  setup WNS 4.494 ns, TNS 0.000 ns, hold WNS 0.105 ns
+   fast func                OpenSTA   pass  setup WNS 3.288 ns, TNS 0.000 ns, hold WNS 0.058 ns
+   fast shift               OpenSTA   pass  setup WNS 6.201 ns, TNS 0.000 ns, hold WNS 0.058 ns
    dre_chip_pg.v            Netgen    pass  146 cell definitions; placeholders for the SRAMs, bondpad_70x70, dre_afe; 243 notes on unconnected output pins
    dre_chip.gds             KLayout   pass  top dre_chip, dbu 0.001 um, 326 cells, 66 layers, extent (0, 0) to (2640, 2640) um
    pad_order.csv            Python    pass  64 pads, 43 signals, 21 supply pads
-   check_views: PASS, 13 of 13 loads clean
+   model_corners            Python    pass  6 arcs ordered slow > typ > fast, e.g. spi_sclk->spi_miso rising_edge cell_fall 4.524/2.565/1.664 ns
+   check_views: PASS, 14 of 14 loads clean
 
 Every timing session matches sign-off's slack figures of the same database
-to the picosecond (``runs/closure.rst``). ``make check_views_fault`` was run
-on the first pass's views and not on the closing ones.
+to the picosecond (``runs/closure.rst``).
+
+Corner order of the timing models
+---------------------------------
+
+A timing model written with several corners loaded in one session takes the
+slow corner's clock-to-output at the fast corner too, which hides hold misses
+at the level above. ``flow/write_views.tcl`` writes one corner a session, and
+the item ``model_corners`` reads the clock-to-output arcs of the three models
+(first entry of ``cell_rise`` and ``cell_fall`` of each edge arc to an output)
+and wants each arc in all three and slower at slow than at typ than at fast.
+On release 1.1 the six arcs are in order, for example ``spi_miso`` from
+``spi_sclk`` at 4.524, 2.565 and 1.664 ns. The same item passed on the
+release 1.0 views (4.481, 2.530 and 1.636 ns).
 
 The first pass
 --------------
@@ -118,16 +131,18 @@ behind the test-mode clock mux.
 Planted faults
 --------------
 
-``make check_views_fault`` links the views into a copy and breaks three of
+``make check_views_fault`` links the views into a copy and breaks four of
 them: the LEF loses ``END dre_chip``, the typical SPEF renames
-``u_core/hist0/macro`` in its name map, and the pad order loses ``pad_clk``.
-On the views with the antenna diodes kept, each was reported:
+``u_core/hist0/macro`` in its name map, the pad order loses ``pad_clk``, and
+the fast timing model is a copy of the slow one. On the release 1.1 views
+each was reported (and on the release 1.0 views the same):
 
 .. code-block:: text
 
    dre_chip.lef   OpenROAD  FAIL  exit 1, ... [ERROR ODB-0292] LEF data from .../planted/dre_chip.lef is discarded due to errors
-   typ func       OpenSTA   FAIL  160 partly annotated drivers; 1490 SPEF references to objects the netlist lacks; ...
+   typ func       OpenSTA   FAIL  159 partly annotated drivers; 1572 SPEF references to objects the netlist lacks; ...
    pad_order.csv  Python    FAIL  pads a side {'west': 15, ...}, expected 16 on each of west, north, east, south; LEF pins without a pad: clk
+   model_corners  Python    FAIL  spi_sclk->spi_miso rising_edge cell_fall slow 4.524 typ 2.565 fast 4.524 ns out of order; ...
    check_views: planted faults PASS, each reported
 
 Not checked
