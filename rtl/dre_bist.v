@@ -2,6 +2,7 @@
 module dre_bist (
   input              clk,
   input              rst_sync_n,
+  input              test_mode,
   input              bist_start,
   input              clear_start,
   output reg         bist_busy,

@@ -134,6 +134,7 @@ wire [23:0] coef_rd_data;
 dre_regs u_regs (
   .clk(clk),
   .rst_sync_n(rst_sync_n),
+  .test_mode(test_mode),
   .wr_valid(wr_valid),
   .wr_addr(wr_addr),
   .wr_data(wr_data),
@@ -187,6 +188,7 @@ wire [351:0] sram_dout;
 dre_bist u_bist (
   .clk(clk),
   .rst_sync_n(rst_sync_n),
+  .test_mode(test_mode),
   .bist_start(bist_start),
   .clear_start(clear_start),
   .bist_busy(bist_busy),
@@ -255,6 +257,7 @@ dre_fir #(
 ) u_fir (
   .clk(clk),
   .rst_sync_n(rst_sync_n),
+  .test_mode(test_mode),
   .dp_clear(dp_clear),
   .frame_count(frame_count),
   .clear_busy(clear_busy),
@@ -384,6 +387,7 @@ wire [111:0] blend_out;
 dre_crossfade u_crossfade (
   .clk(clk),
   .rst_sync_n(rst_sync_n),
+  .test_mode(test_mode),
   .dp_clear(dp_clear),
   .start(yhat_ready),
   .target(target),
@@ -404,6 +408,7 @@ dre_tdm u_tdm (
   .clk(clk),
   .bclk(bclk),
   .rst_sync_n(rst_sync_n),
+  .test_mode(test_mode),
   .frame_start(frame_start),
   .frame_count(frame_count),
   .slot_in(slot_in),

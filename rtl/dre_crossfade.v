@@ -2,6 +2,7 @@
 module dre_crossfade (
   input              clk,
   input              rst_sync_n,
+  input              test_mode,
   input              dp_clear,
   input              start,
   input      [3:0]   target,

@@ -4,6 +4,7 @@ module dre_fir #(
 ) (
   input              clk,
   input              rst_sync_n,
+  input              test_mode,
   input              dp_clear,
   input      [10:0]  frame_count,
   input              clear_busy,

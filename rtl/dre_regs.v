@@ -2,6 +2,7 @@
 module dre_regs (
   input             clk,
   input             rst_sync_n,
+  input             test_mode,
   input             wr_valid,
   input      [6:0]  wr_addr,
   input      [23:0] wr_data,

@@ -3,6 +3,7 @@ module dre_tdm (
   input              clk,
   input              bclk,
   input              rst_sync_n,
+  input              test_mode,
   input              frame_start,
   input      [10:0]  frame_count,
   input      [127:0] slot_in,
