@@ -23,6 +23,7 @@ include flow/handoff.mk
 include flow/picture.mk
 include flow/check_views.mk
 include tests/bist/bist.mk
+include tests/gating/gating.mk
 
 # TESTS
 test: model-test function xcheck

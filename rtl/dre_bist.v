@@ -45,6 +45,10 @@ wire       results_clear = bist_start && !bist_busy;
 wire [8:0] members = testing ? 9'h1FF : CLEAR_SET;
 wire       all_finished = &(finished | ~members);
 
+// The engines stand still outside a test or a clear sweep, but for their
+// mismatch registers, which only a compare reads, so their clocks stop then.
+wire       engine_on = bist_start | bist_busy | clear_busy | (state != IDLE) | ~rst_sync_n;
+
 always @(posedge clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     state <= IDLE;
@@ -146,9 +150,17 @@ generate
     wire             last_element = !testing || (element == 3'd5);
     wire             reading = active && ((two_ops && !second) || (element == 3'd5));
     wire             writing = active && !reading;
+    wire             engine_clk;
+
+    dre_clock_gate u_engine_gate (
+      .clk(clk),
+      .enable(engine_on),
+      .test_enable(test_mode),
+      .gated_clk(engine_clk)
+    );
 
     // March C-: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
-    always @(posedge clk or negedge rst_sync_n) begin
+    always @(posedge engine_clk or negedge rst_sync_n) begin
       if (!rst_sync_n) begin
         en_q <= 1'b0;
         active <= 1'b0;
@@ -205,7 +217,7 @@ generate
       assign group_mismatch[g] = |difference[8 * g +: 8];
     end
 
-    always @(posedge clk or negedge rst_sync_n) begin
+    always @(posedge engine_clk or negedge rst_sync_n) begin
       if (!rst_sync_n) begin
         check <= 1'b0;
         check_level <= 1'b0;

@@ -132,8 +132,16 @@ assign frame_go = running & (frame_count == 11'd0);
 
 // FRAME SETTINGS
 reg [23:0] clip_level_frame;
+wire       setting_clk;
 
-always @(posedge clk or negedge rst_sync_n) begin
+dre_clock_gate u_setting_gate (
+  .clk(clk),
+  .enable(dp_clear | frame_go | ~rst_sync_n),
+  .test_enable(test_mode),
+  .gated_clk(setting_clk)
+);
+
+always @(posedge setting_clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     active_set <= 1'b0;
     clip_level_frame <= 24'd0;
@@ -489,10 +497,6 @@ generate
         clip_hit_path[3 * lane +: 3] <= 3'd0;
         round_half[lane] <= 1'b0;
         round_valid[lane] <= 1'b0;
-        round_path[3 * lane +: 3] <= 3'd0;
-        round_low[14 * lane +: 14] <= 14'd0;
-        round_top[12 * lane +: 12] <= 12'd0;
-        round_value[26 * lane +: 26] <= 26'd0;
       end else begin
         clip_check[lane] <= fir_use & loaded_newest & ~first_frame & ~dp_clear;
         clip_path[3 * lane +: 3] <= fir_path[2:0];
@@ -501,6 +505,26 @@ generate
         clip_hit_path[3 * lane +: 3] <= clip_path[3 * lane +: 3];
         round_half[lane] <= lane_done[lane] & ~tag[3] & (done_path < 5'd8) & ~dp_clear;
         round_valid[lane] <= round_half[lane] & ~dp_clear;
+      end
+    end
+
+    // Rounding registers load only when the lane ends a pass.
+    wire round_clk;
+
+    dre_clock_gate u_round_gate (
+      .clk(clk),
+      .enable(lane_done[lane] | round_half[lane] | ~rst_sync_n),
+      .test_enable(test_mode),
+      .gated_clk(round_clk)
+    );
+
+    always @(posedge round_clk or negedge rst_sync_n) begin
+      if (!rst_sync_n) begin
+        round_path[3 * lane +: 3] <= 3'd0;
+        round_low[14 * lane +: 14] <= 14'd0;
+        round_top[12 * lane +: 12] <= 12'd0;
+        round_value[26 * lane +: 26] <= 26'd0;
+      end else begin
         if (lane_done[lane]) begin
           round_path[3 * lane +: 3] <= done_path[2:0];
           round_low[14 * lane +: 14] <= {1'b0, acc_upper[13:1]} + {13'd0, acc_upper[0]};
@@ -529,6 +553,15 @@ endgenerate
 
 // OUTPUT ROUNDING
 // Path p comes from lane p mod LANES in pass p / LANES.
+wire word_clk;
+
+dre_clock_gate u_word_gate (
+  .clk(clk),
+  .enable(dp_clear | frame_go | (|round_valid) | (|clip_hit) | ~rst_sync_n),
+  .test_enable(test_mode),
+  .gated_clk(word_clk)
+);
+
 generate
   for (channel = 0; channel < 8; channel = channel + 1) begin : g_fir_word
     localparam integer SOURCE = channel % LANES;
@@ -537,7 +570,7 @@ generate
     wire       arrive = round_valid[SOURCE] & (round_path[3 * SOURCE +: 3] == PATH);
     wire       marked = clip_hit[SOURCE] & (clip_hit_path[3 * SOURCE +: 3] == PATH);
 
-    always @(posedge clk or negedge rst_sync_n) begin
+    always @(posedge word_clk or negedge rst_sync_n) begin
       if (!rst_sync_n) begin
         word <= 24'd0;
         fir_sat[channel] <= 1'b0;

@@ -69,13 +69,27 @@ wire bist_accept = write_ctrl && wr_data[3] && !bist_busy;
 
 // SETTINGS
 reg [23:0] scratch;
+wire       setting_clk;
 
 always @(posedge clk or negedge rst_sync_n) begin
+  if (!rst_sync_n)
+    bist_start <= 1'b0;
+  else
+    bist_start <= bist_accept;
+end
+
+dre_clock_gate u_setting_gate (
+  .clk(clk),
+  .enable(wr_valid | ~rst_sync_n),
+  .test_enable(test_mode),
+  .gated_clk(setting_clk)
+);
+
+always @(posedge setting_clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     soft_reset <= 1'b1;
     coef_set <= 1'b0;
     lms_en <= 1'b1;
-    bist_start <= 1'b0;
     look_len <= 8'd128;
     ramp <= 3'd4;
     lms_mu <= 6'd16;
@@ -87,8 +101,6 @@ always @(posedge clk or negedge rst_sync_n) begin
     lms_sel_weight <= 4'd0;
     scratch <= 24'd0;
   end else begin
-    bist_start <= bist_accept;
-
     // BIST start sets the soft reset, which stays set while BIST runs
     if (write_ctrl) begin
       soft_reset <= wr_data[0] | wr_data[3] | bist_busy;
@@ -122,21 +134,29 @@ end
 // A write during BIST is refused here without a request to dre_fir.
 reg [7:0] coef_addr;
 reg       coef_err;
+wire      word_clk;
 
 wire refuse_now = write_coef_data && bist_busy && !coef_wr_req;
 wire coef_advance = coef_wr_done || refuse_now;
 
+wire coef_wr_take = write_coef_data && !coef_wr_req && !bist_busy;
+
 always @(posedge clk or negedge rst_sync_n) begin
-  if (!rst_sync_n) begin
+  if (!rst_sync_n)
     coef_wr_req <= 1'b0;
+  else if (coef_wr_take)
+    coef_wr_req <= 1'b1;
+  else if (coef_wr_done)
+    coef_wr_req <= 1'b0;
+end
+
+always @(posedge word_clk or negedge rst_sync_n) begin
+  if (!rst_sync_n) begin
     coef_wr_addr <= 8'd0;
     coef_wr_data <= 24'd0;
-  end else if (write_coef_data && !coef_wr_req && !bist_busy) begin
-    coef_wr_req <= 1'b1;
+  end else if (coef_wr_take) begin
     coef_wr_addr <= coef_addr;
     coef_wr_data <= wr_data;
-  end else if (coef_wr_done) begin
-    coef_wr_req <= 1'b0;
   end
 end
 
@@ -238,25 +258,33 @@ end
 
 always @(posedge clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
-    current_word <= 24'd0;
     current_valid <= 1'b0;
-    next_word <= 24'd0;
     next_valid <= 1'b0;
   end else if (coef_invalidate) begin
     current_valid <= 1'b0;
     next_valid <= 1'b0;
   end else if (coef_commit) begin
-    current_word <= next_word;
     current_valid <= next_valid;
     next_valid <= 1'b0;
   end else if (fetch_store) begin
-    if (fetch_to_next) begin
-      next_word <= coef_rd_data;
+    if (fetch_to_next)
       next_valid <= 1'b1;
-    end else begin
-      current_word <= coef_rd_data;
+    else
       current_valid <= 1'b1;
-    end
+  end
+end
+
+always @(posedge word_clk or negedge rst_sync_n) begin
+  if (!rst_sync_n) begin
+    current_word <= 24'd0;
+    next_word <= 24'd0;
+  end else if (!coef_invalidate) begin
+    if (coef_commit)
+      current_word <= next_word;
+    else if (fetch_store && fetch_to_next)
+      next_word <= coef_rd_data;
+    else if (fetch_store)
+      current_word <= coef_rd_data;
   end
 end
 
@@ -290,19 +318,35 @@ end
 
 always @(posedge clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
-    rd_data <= 24'd0;
     answer_pending <= 1'b0;
     answer_from_next <= 1'b0;
   end else if (read_coef_data) begin
     answer_pending <= 1'b1;
     answer_from_next <= (read_step != STEP_FIRST);
   end else if (rd_valid) begin
-    rd_data <= read_value;
     answer_pending <= 1'b0;
   end else if (answer_pending && answer_ready) begin
-    rd_data <= answer_word;
     answer_pending <= 1'b0;
   end
 end
+
+always @(posedge word_clk or negedge rst_sync_n) begin
+  if (!rst_sync_n)
+    rd_data <= 24'd0;
+  else if (rd_valid && !read_coef_data)
+    rd_data <= read_value;
+  else if (!rd_valid && answer_pending && answer_ready)
+    rd_data <= answer_word;
+end
+
+// WORD REGISTERS
+// Held coefficient words, the write request words and the read answer load
+// only on these events, so they share one clock gate.
+dre_clock_gate u_word_gate (
+  .clk(clk),
+  .enable(write_coef_data | coef_commit | fetch_store | rd_valid | answer_pending | ~rst_sync_n),
+  .test_enable(test_mode),
+  .gated_clk(word_clk)
+);
 
 endmodule

@@ -16,8 +16,16 @@ module dre_tdm (
 // SLOT REGISTERS
 reg [127:0] slots;
 reg [3:0]   ovl_slots;
+wire        slot_clk;
 
-always @(posedge clk or negedge rst_sync_n) begin
+dre_clock_gate u_slot_gate (
+  .clk(clk),
+  .enable(frame_start | ~rst_sync_n),
+  .test_enable(test_mode),
+  .gated_clk(slot_clk)
+);
+
+always @(posedge slot_clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     slots <= 128'd0;
     ovl_slots <= 4'd0;
