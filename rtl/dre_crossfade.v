@@ -96,47 +96,51 @@ wire [15:0] add_high = {{7{high_word[23]}}, high_word[23:15]} + blend_wide[30:15
 wire        total_over = ~total[30] & (|total[29:27]);
 wire        total_under = total[30] & (~&total[29:27] | ~|total[26:0]);
 
+// CLOCK GATES
+// The result gate also opens on the unused state codes above WRITE, since they
+// take the WRITE branch.
+wire stage_clk;
+wire multiply_clk;
+wire result_clk;
+wire stage_turn = (state == SELECT) | (state == PREPARE_LOW) | (state == PREPARE_HIGH) |
+                  (state == ROUND_HIGH) | (state == ADD_HIGH);
+wire multiply_turn = (state == PREPARE_LOW) | (state == PREPARE_HIGH) | (state == MULTIPLY) |
+                     (state == ROUND_LOW) | (state == ADD_LOW);
+wire result_turn = (state > ADD_HIGH);
+
+dre_clock_gate u_stage_gate (
+  .clk(clk),
+  .enable(stage_turn | dp_clear),
+  .test_enable(test_mode),
+  .gated_clk(stage_clk)
+);
+
+dre_clock_gate u_multiply_gate (
+  .clk(clk),
+  .enable(multiply_turn | dp_clear),
+  .test_enable(test_mode),
+  .gated_clk(multiply_clk)
+);
+
+dre_clock_gate u_result_gate (
+  .clk(clk),
+  .enable(result_turn | dp_clear),
+  .test_enable(test_mode),
+  .gated_clk(result_clk)
+);
+
+// SEQUENCER
 always @(posedge clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     state <= IDLE;
     channel <= 2'd0;
     step_count <= 4'd0;
     step_high <= 1'b0;
-    factor_next <= 16'd0;
-    difference <= 28'd0;
-    upper <= 29'd0;
-    lower <= 16'd0;
-    part_low <= 16'd0;
-    blend <= 30'd0;
-    total <= 31'd0;
-    target_now <= 1'b0;
-    factor_now <= 16'd0;
-    high_word <= 24'd0;
-    estimate_word <= 28'd0;
-    for (c = 0; c < 4; c = c + 1) begin
-      factor[c] <= 16'd0;
-      result[c] <= 28'd0;
-    end
   end else if (dp_clear) begin
     state <= IDLE;
     channel <= 2'd0;
     step_count <= 4'd0;
     step_high <= 1'b0;
-    factor_next <= 16'd0;
-    difference <= 28'd0;
-    upper <= 29'd0;
-    lower <= 16'd0;
-    part_low <= 16'd0;
-    blend <= 30'd0;
-    total <= 31'd0;
-    target_now <= 1'b0;
-    factor_now <= 16'd0;
-    high_word <= 24'd0;
-    estimate_word <= 28'd0;
-    for (c = 0; c < 4; c = c + 1) begin
-      factor[c] <= 16'd0;
-      result[c] <= 28'd0;
-    end
   end else begin
     case (state)
       IDLE: begin
@@ -146,16 +150,75 @@ always @(posedge clk or negedge rst_sync_n) begin
         end
       end
       SELECT: begin
+        state <= PREPARE_LOW;
+      end
+      PREPARE_LOW: begin
+        state <= PREPARE_HIGH;
+      end
+      PREPARE_HIGH: begin
+        step_count <= 4'd0;
+        step_high <= 1'b0;
+        state <= MULTIPLY;
+      end
+      MULTIPLY: begin
+        step_high <= ~step_high;
+        if (step_high) begin
+          step_count <= step_count + 4'd1;
+          if (step_count == 4'd15) begin
+            state <= ROUND_LOW;
+          end
+        end
+      end
+      ROUND_LOW: begin
+        state <= ROUND_HIGH;
+      end
+      ROUND_HIGH: begin
+        state <= ADD_LOW;
+      end
+      ADD_LOW: begin
+        state <= ADD_HIGH;
+      end
+      ADD_HIGH: begin
+        state <= WRITE;
+      end
+      default: begin
+        channel <= channel + 2'd1;
+        state <= (channel == 2'd3) ? IDLE : SELECT;
+      end
+    endcase
+  end
+end
+
+// OPERANDS AND STAGE RESULTS
+always @(posedge stage_clk or negedge rst_sync_n) begin
+  if (!rst_sync_n) begin
+    factor_next <= 16'd0;
+    difference <= 28'd0;
+    blend <= 30'd0;
+    total <= 31'd0;
+    target_now <= 1'b0;
+    factor_now <= 16'd0;
+    high_word <= 24'd0;
+    estimate_word <= 28'd0;
+  end else if (dp_clear) begin
+    factor_next <= 16'd0;
+    difference <= 28'd0;
+    blend <= 30'd0;
+    total <= 31'd0;
+    target_now <= 1'b0;
+    factor_now <= 16'd0;
+    high_word <= 24'd0;
+    estimate_word <= 28'd0;
+  end else begin
+    case (state)
+      SELECT: begin
         target_now <= target[channel];
         factor_now <= factor_select;
         high_word <= high_select;
         estimate_word <= estimate_select;
-        state <= PREPARE_LOW;
       end
       PREPARE_LOW: begin
         factor_next <= factor_chosen;
-        part_low <= {1'b0, gap_low};
-        state <= PREPARE_HIGH;
       end
       PREPARE_HIGH: begin
         if (gap_over) begin
@@ -165,54 +228,75 @@ always @(posedge clk or negedge rst_sync_n) begin
         end else begin
           difference <= gap[27:0];
         end
+      end
+      ROUND_HIGH: begin
+        blend <= {round_high, part_low[14:0]};
+      end
+      ADD_HIGH: begin
+        total <= {add_high, part_low[14:0]};
+      end
+    endcase
+  end
+end
+
+// MULTIPLIER
+always @(posedge multiply_clk or negedge rst_sync_n) begin
+  if (!rst_sync_n) begin
+    upper <= 29'd0;
+    lower <= 16'd0;
+    part_low <= 16'd0;
+  end else if (dp_clear) begin
+    upper <= 29'd0;
+    lower <= 16'd0;
+    part_low <= 16'd0;
+  end else begin
+    case (state)
+      PREPARE_LOW: begin
+        part_low <= {1'b0, gap_low};
+      end
+      PREPARE_HIGH: begin
         lower <= factor_next;
         upper <= 29'd0;
-        step_count <= 4'd0;
-        step_high <= 1'b0;
-        state <= MULTIPLY;
       end
       MULTIPLY: begin
-        step_high <= ~step_high;
         if (step_high) begin
           upper <= {partial[28], partial[28:1]};
           lower <= {partial[0], lower[15:1]};
-          step_count <= step_count + 4'd1;
-          if (step_count == 4'd15) begin
-            state <= ROUND_LOW;
-          end
         end else begin
           part_low <= step_low;
         end
       end
       ROUND_LOW: begin
         part_low <= round_low;
-        state <= ROUND_HIGH;
-      end
-      ROUND_HIGH: begin
-        blend <= {round_high, part_low[14:0]};
-        state <= ADD_LOW;
       end
       ADD_LOW: begin
         part_low <= add_low;
-        state <= ADD_HIGH;
-      end
-      ADD_HIGH: begin
-        total <= {add_high, part_low[14:0]};
-        state <= WRITE;
-      end
-      default: begin
-        if (total_over) begin
-          result[channel] <= OUT_MAX;
-        end else if (total_under) begin
-          result[channel] <= OUT_MIN;
-        end else begin
-          result[channel] <= total[27:0];
-        end
-        factor[channel] <= factor_next;
-        channel <= channel + 2'd1;
-        state <= (channel == 2'd3) ? IDLE : SELECT;
       end
     endcase
+  end
+end
+
+// CHANNEL WRITE
+always @(posedge result_clk or negedge rst_sync_n) begin
+  if (!rst_sync_n) begin
+    for (c = 0; c < 4; c = c + 1) begin
+      factor[c] <= 16'd0;
+      result[c] <= 28'd0;
+    end
+  end else if (dp_clear) begin
+    for (c = 0; c < 4; c = c + 1) begin
+      factor[c] <= 16'd0;
+      result[c] <= 28'd0;
+    end
+  end else if (state > ADD_HIGH) begin
+    if (total_over) begin
+      result[channel] <= OUT_MAX;
+    end else if (total_under) begin
+      result[channel] <= OUT_MIN;
+    end else begin
+      result[channel] <= total[27:0];
+    end
+    factor[channel] <= factor_next;
   end
 end
 

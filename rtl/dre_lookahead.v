@@ -84,26 +84,43 @@ end
 
 wire apply = first_frame | (all_clean & ((l_request <= l_effective) | all_aged));
 
-// FRAME START
-reg l_changed;
-reg frame_second;
-reg [7:0] output_index;
+// FRAME CLOCK
+reg  l_changed;
+reg  frame_second;
+reg  [7:0] output_index;
+reg  post_write;
+wire frame_clk;
 
+dre_clock_gate u_frame_gate (
+  .clk(clk),
+  .enable(frame_go | frame_second | post_write | dp_clear),
+  .test_enable(test_mode),
+  .gated_clk(frame_clk)
+);
+
+// FRAME START
 always @(posedge clk or negedge rst_sync_n) begin
+  if (!rst_sync_n) begin
+    frame_second <= 1'b0;
+  end else if (dp_clear) begin
+    frame_second <= 1'b0;
+  end else begin
+    frame_second <= frame_go;
+  end
+end
+
+always @(posedge frame_clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     l_effective <= 8'd0;
     ramp_effective <= 3'd0;
     l_changed <= 1'b0;
-    frame_second <= 1'b0;
     output_index <= 8'hFF;
   end else if (dp_clear) begin
     l_effective <= 8'd0;
     ramp_effective <= 3'd0;
     l_changed <= 1'b0;
-    frame_second <= 1'b0;
     output_index <= 8'hFF;
   end else begin
-    frame_second <= frame_go;
     if (frame_go) begin
       if (apply) begin
         l_effective <= l_request;
@@ -121,7 +138,7 @@ end
 wire [9:0] l_negative = 10'd0 - {2'd0, l_effective};
 wire [9:0] ramp_lead = ({2'd0, 8'd1 << ramp_effective}) - {2'd0, l_effective};
 
-always @(posedge clk or negedge rst_sync_n) begin
+always @(posedge frame_clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     target <= 4'd0;
     frozen <= 4'd0;
@@ -154,26 +171,32 @@ always @(posedge clk or negedge rst_sync_n) begin
 end
 
 // PAIR MEMORY PORTS
-reg        post_write;
 reg        post_shift;
 reg [95:0] high_delay [0:3];
+
+always @(posedge frame_clk or negedge rst_sync_n) begin
+  if (!rst_sync_n) begin
+    look_addr <= 32'd0;
+  end else if (frame_second) begin
+    look_addr <= {4{output_index - l_effective}};
+  end else if (post_write) begin
+    look_addr <= {4{output_index}};
+  end
+end
 
 always @(posedge clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     look_men <= 4'd0;
     look_wen <= 4'd0;
     look_ren <= 4'd0;
-    look_addr <= 32'd0;
   end else if (frame_second) begin
     look_men <= 4'hF;
     look_wen <= 4'h0;
     look_ren <= 4'hF;
-    look_addr <= {4{output_index - l_effective}};
   end else if (post_write) begin
     look_men <= 4'hF;
     look_wen <= 4'hF;
     look_ren <= 4'h0;
-    look_addr <= {4{output_index}};
   end else begin
     look_men <= 4'h0;
     look_wen <= 4'h0;
@@ -272,11 +295,34 @@ always @(*) begin
   end
 end
 
+// WINDOW CLOCK
+wire window_clk;
+
+dre_clock_gate u_window_gate (
+  .clk(clk),
+  .enable(fir_done | merge_done | dp_clear),
+  .test_enable(test_mode),
+  .gated_clk(window_clk)
+);
+
 always @(posedge clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     post_write <= 1'b0;
     post_shift <= 1'b0;
     merge_done <= 1'b0;
+  end else if (dp_clear) begin
+    post_write <= 1'b0;
+    post_shift <= 1'b0;
+    merge_done <= 1'b0;
+  end else begin
+    post_write <= fir_done;
+    post_shift <= merge_done;
+    merge_done <= post_write;
+  end
+end
+
+always @(posedge window_clk or negedge rst_sync_n) begin
+  if (!rst_sync_n) begin
     merged_valid <= 4'd0;
     overload <= 4'd0;
     for (c = 0; c < 4; c = c + 1) begin
@@ -284,9 +330,6 @@ always @(posedge clk or negedge rst_sync_n) begin
       merged_end[c] <= 10'd0;
     end
   end else if (dp_clear) begin
-    post_write <= 1'b0;
-    post_shift <= 1'b0;
-    merge_done <= 1'b0;
     merged_valid <= 4'd0;
     overload <= 4'd0;
     for (c = 0; c < 4; c = c + 1) begin
@@ -294,9 +337,6 @@ always @(posedge clk or negedge rst_sync_n) begin
       merged_end[c] <= 10'd0;
     end
   end else begin
-    post_write <= fir_done;
-    post_shift <= merge_done;
-    merge_done <= post_write;
     if (fir_done) begin
       for (c = 0; c < 4; c = c + 1) begin
         overload[c] <= fir_clip[c + 4] | fir_sat[c + 4];
@@ -330,7 +370,7 @@ always @(*) begin
   end
 end
 
-always @(posedge clk or negedge rst_sync_n) begin
+always @(posedge window_clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     valid <= 4'd0;
     for (c = 0; c < 4; c = c + 1) begin
