@@ -58,8 +58,16 @@ integer slot;
 reg        adapt_on;
 reg [5:0]  mu;
 reg [23:0] adapt_floor;
+wire       settings_clk;
 
-always @(posedge clk or negedge rst_sync_n) begin
+dre_clock_gate u_settings_gate (
+  .clk(clk),
+  .enable(frame_go | dp_clear),
+  .test_enable(test_mode),
+  .gated_clk(settings_clk)
+);
+
+always @(posedge settings_clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     adapt_on <= 1'b0;
     mu <= 6'd0;
@@ -203,10 +211,18 @@ assign sel_value = (sel_weight <= 4'd8) ? sel_word : 24'd0;
 // LANE SUMS
 // Accumulator bits 47:18 of each channel, kept until the estimate takes them.
 reg [119:0] sum_hold;
+wire        lane_sum_clk;
+
+dre_clock_gate u_lane_sum_gate (
+  .clk(clk),
+  .enable(|lms_sum_valid),
+  .test_enable(test_mode),
+  .gated_clk(lane_sum_clk)
+);
 
 generate
   for (ch = 0; ch < 4; ch = ch + 1) begin : g_sum
-    always @(posedge clk or negedge rst_sync_n) begin
+    always @(posedge lane_sum_clk or negedge rst_sync_n) begin
       if (!rst_sync_n) begin
         sum_hold[30 * ch +: 30] <= 30'd0;
       end else if (lms_sum_valid[ch]) begin
@@ -247,24 +263,15 @@ wire        estimate_over = ~estimate_sum[30] & (|estimate_sum[29:27]);
 wire        estimate_under = estimate_sum[30] & (~&estimate_sum[29:27] | ~|estimate_sum[26:0]);
 wire [27:0] estimate_limited = estimate_over ? ESTIMATE_MAX : estimate_under ? ESTIMATE_MIN : estimate_sum[27:0];
 
+// Sequencer
 always @(posedge clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     estimate_state <= ESTIMATE_IDLE;
     estimate_channel <= 2'd0;
-    estimate <= 112'd0;
-    offset <= 24'd0;
-    estimate_low <= 16'd0;
-    estimate_sum <= 31'd0;
-    rounded <= 30'd0;
     yhat_ready <= 1'b0;
   end else if (dp_clear) begin
     estimate_state <= ESTIMATE_IDLE;
     estimate_channel <= 2'd0;
-    estimate <= 112'd0;
-    offset <= 24'd0;
-    estimate_low <= 16'd0;
-    estimate_sum <= 31'd0;
-    rounded <= 30'd0;
     yhat_ready <= 1'b0;
   end else begin
     yhat_ready <= 1'b0;
@@ -276,21 +283,68 @@ always @(posedge clk or negedge rst_sync_n) begin
         end
       end
       ESTIMATE_ROUND_LOW: begin
-        estimate_low <= round_low;
-        offset <= offset_head;
         estimate_state <= ESTIMATE_ROUND_HIGH;
       end
       ESTIMATE_ROUND_HIGH: begin
-        rounded <= {round_high, estimate_low[14:0]};
         estimate_state <= ESTIMATE_OFFSET_LOW;
       end
       ESTIMATE_OFFSET_LOW: begin
-        estimate_low <= offset_low;
         estimate_state <= ESTIMATE_OFFSET_HIGH;
       end
       ESTIMATE_OFFSET_HIGH: begin
-        estimate_sum <= {offset_high, estimate_low[14:0]};
         estimate_state <= ESTIMATE_LIMIT;
+      end
+      default: begin
+        estimate_channel <= estimate_channel + 2'd1;
+        if (estimate_channel == 2'd3) begin
+          yhat_ready <= 1'b1;
+          estimate_state <= ESTIMATE_IDLE;
+        end else begin
+          estimate_state <= ESTIMATE_ROUND_LOW;
+        end
+      end
+    endcase
+  end
+end
+
+// Datapath
+wire estimate_clk;
+
+dre_clock_gate u_estimate_gate (
+  .clk(clk),
+  .enable((estimate_state != ESTIMATE_IDLE) | dp_clear),
+  .test_enable(test_mode),
+  .gated_clk(estimate_clk)
+);
+
+always @(posedge estimate_clk or negedge rst_sync_n) begin
+  if (!rst_sync_n) begin
+    estimate <= 112'd0;
+    offset <= 24'd0;
+    estimate_low <= 16'd0;
+    estimate_sum <= 31'd0;
+    rounded <= 30'd0;
+  end else if (dp_clear) begin
+    estimate <= 112'd0;
+    offset <= 24'd0;
+    estimate_low <= 16'd0;
+    estimate_sum <= 31'd0;
+    rounded <= 30'd0;
+  end else begin
+    case (estimate_state)
+      ESTIMATE_IDLE: ;
+      ESTIMATE_ROUND_LOW: begin
+        estimate_low <= round_low;
+        offset <= offset_head;
+      end
+      ESTIMATE_ROUND_HIGH: begin
+        rounded <= {round_high, estimate_low[14:0]};
+      end
+      ESTIMATE_OFFSET_LOW: begin
+        estimate_low <= offset_low;
+      end
+      ESTIMATE_OFFSET_HIGH: begin
+        estimate_sum <= {offset_high, estimate_low[14:0]};
       end
       default: begin
         // The word goes to its channel through a decode. Yosys turns a write at a
@@ -300,13 +354,6 @@ always @(posedge clk or negedge rst_sync_n) begin
           if (estimate_channel == slot[1:0]) begin
             estimate[28 * slot +: 28] <= estimate_limited;
           end
-        end
-        estimate_channel <= estimate_channel + 2'd1;
-        if (estimate_channel == 2'd3) begin
-          yhat_ready <= 1'b1;
-          estimate_state <= ESTIMATE_IDLE;
-        end else begin
-          estimate_state <= ESTIMATE_ROUND_LOW;
         end
       end
     endcase
@@ -368,29 +415,16 @@ wire        error_over = ~difference[28] & difference[27];
 wire        error_under = difference[28] & (~difference[27] | ~|difference[26:0]);
 wire [23:0] head_magnitude = tap_hold[23] ? (24'd0 - tap_hold) : tap_hold;
 
+// Sequencer
 always @(posedge clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     state <= IDLE;
     channel <= 2'd0;
     term <= 4'd0;
-    high_hold <= 24'd0;
-    estimate_hold <= 28'd0;
-    tap_hold <= 24'd0;
-    error <= 28'd0;
-    error_low <= 15'd0;
-    magnitude <= 24'd0;
-    adapt <= 1'b0;
   end else if (dp_clear) begin
     state <= IDLE;
     channel <= 2'd0;
     term <= 4'd0;
-    high_hold <= 24'd0;
-    estimate_hold <= 28'd0;
-    tap_hold <= 24'd0;
-    error <= 28'd0;
-    error_low <= 15'd0;
-    magnitude <= 24'd0;
-    adapt <= 1'b0;
   end else begin
     case (state)
       IDLE: begin
@@ -400,29 +434,16 @@ always @(posedge clk or negedge rst_sync_n) begin
         end
       end
       SELECT: begin
-        high_hold <= high_word;
-        estimate_hold <= estimate_word;
-        tap_hold <= head_tap;
         state <= ERROR_LOW;
       end
       ERROR_LOW: begin
-        error_low <= difference_low;
-        magnitude <= head_magnitude;
         term <= 4'd0;
         state <= ERROR_HIGH;
       end
       ERROR_HIGH: begin
-        if (error_over) begin
-          error <= ESTIMATE_MAX;
-        end else if (error_under) begin
-          error <= ESTIMATE_MIN;
-        end else begin
-          error <= difference[27:0];
-        end
         state <= GATE;
       end
       GATE: begin
-        adapt <= adapt_on & ~frozen[channel] & (magnitude >= adapt_floor);
         state <= LOAD;
       end
       LOAD: begin
@@ -458,6 +479,60 @@ always @(posedge clk or negedge rst_sync_n) begin
   end
 end
 
+// Error and gate operands
+wire operand_clk;
+
+dre_clock_gate u_operand_gate (
+  .clk(clk),
+  .enable((state == SELECT) | (state == ERROR_LOW) | (state == ERROR_HIGH) | (state == GATE) | dp_clear),
+  .test_enable(test_mode),
+  .gated_clk(operand_clk)
+);
+
+always @(posedge operand_clk or negedge rst_sync_n) begin
+  if (!rst_sync_n) begin
+    high_hold <= 24'd0;
+    estimate_hold <= 28'd0;
+    tap_hold <= 24'd0;
+    error <= 28'd0;
+    error_low <= 15'd0;
+    magnitude <= 24'd0;
+    adapt <= 1'b0;
+  end else if (dp_clear) begin
+    high_hold <= 24'd0;
+    estimate_hold <= 28'd0;
+    tap_hold <= 24'd0;
+    error <= 28'd0;
+    error_low <= 15'd0;
+    magnitude <= 24'd0;
+    adapt <= 1'b0;
+  end else begin
+    case (state)
+      SELECT: begin
+        high_hold <= high_word;
+        estimate_hold <= estimate_word;
+        tap_hold <= head_tap;
+      end
+      ERROR_LOW: begin
+        error_low <= difference_low;
+        magnitude <= head_magnitude;
+      end
+      ERROR_HIGH: begin
+        if (error_over) begin
+          error <= ESTIMATE_MAX;
+        end else if (error_under) begin
+          error <= ESTIMATE_MIN;
+        end else begin
+          error <= difference[27:0];
+        end
+      end
+      GATE: begin
+        adapt <= adapt_on & ~frozen[channel] & (magnitude >= adapt_floor);
+      end
+    endcase
+  end
+end
+
 // UPDATE MULTIPLIER
 // Radix-4 Booth on the tap, two multiplier bits a step and each step in two halves.
 // A negative digit adds the inverted multiple and a carry in.
@@ -471,35 +546,74 @@ wire [15:0] step_low = {1'b0, upper[14:0]} + {1'b0, addend[14:0]} + {15'd0, nega
 wire [14:0] step_high_sum = upper[29:15] + addend[29:15] + {14'd0, partial_low[15]};
 wire [29:0] partial = {step_high_sum, partial_low[14:0]};
 
+// Step count
 always @(posedge clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
-    upper <= 30'd0;
-    lower <= 24'd0;
-    lower_extra <= 1'b0;
-    partial_low <= 16'd0;
     step <= 4'd0;
     step_high <= 1'b0;
   end else if (dp_clear) begin
-    upper <= 30'd0;
-    lower <= 24'd0;
-    lower_extra <= 1'b0;
-    partial_low <= 16'd0;
     step <= 4'd0;
     step_high <= 1'b0;
   end else if (state == LOAD) begin
-    upper <= 30'd0;
-    lower <= head_tap;
-    lower_extra <= 1'b0;
     step <= 4'd0;
     step_high <= 1'b0;
   end else if (state == MULTIPLY) begin
     step_high <= ~step_high;
     if (step_high) begin
+      step <= step + 4'd1;
+    end
+  end
+end
+
+// Product, on the second half of each step
+wire product_clk;
+
+dre_clock_gate u_product_gate (
+  .clk(clk),
+  .enable((state == LOAD) | ((state == MULTIPLY) & step_high) | dp_clear),
+  .test_enable(test_mode),
+  .gated_clk(product_clk)
+);
+
+always @(posedge product_clk or negedge rst_sync_n) begin
+  if (!rst_sync_n) begin
+    upper <= 30'd0;
+    lower <= 24'd0;
+    lower_extra <= 1'b0;
+  end else if (dp_clear) begin
+    upper <= 30'd0;
+    lower <= 24'd0;
+    lower_extra <= 1'b0;
+  end else if (state == LOAD) begin
+    upper <= 30'd0;
+    lower <= head_tap;
+    lower_extra <= 1'b0;
+  end else if (state == MULTIPLY) begin
+    if (step_high) begin
       upper <= {{2{partial[29]}}, partial[29:2]};
       lower <= {partial[1:0], lower[23:2]};
       lower_extra <= lower[1];
-      step <= step + 4'd1;
-    end else begin
+    end
+  end
+end
+
+// Low half, on the first half of each step
+wire partial_clk;
+
+dre_clock_gate u_partial_gate (
+  .clk(clk),
+  .enable(((state == MULTIPLY) & ~step_high) | dp_clear),
+  .test_enable(test_mode),
+  .gated_clk(partial_clk)
+);
+
+always @(posedge partial_clk or negedge rst_sync_n) begin
+  if (!rst_sync_n) begin
+    partial_low <= 16'd0;
+  end else if (dp_clear) begin
+    partial_low <= 16'd0;
+  end else if (state == MULTIPLY) begin
+    if (!step_high) begin
       partial_low <= step_low;
     end
   end
@@ -511,8 +625,16 @@ wire [53:0] product = (term == 4'd8) ? {{7{error[27]}}, error, 19'd0} : {upper, 
 // ROUNDING SHIFT
 // rnd(v, mu) = (v >>> mu) + v[mu - 1], both taken from 2v >>> mu.
 wire [54:0] doubled_shift = $signed({product, 1'b0}) >>> mu;
+wire        shift_clk;
 
-always @(posedge clk or negedge rst_sync_n) begin
+dre_clock_gate u_shift_gate (
+  .clk(clk),
+  .enable(state == SHIFT),
+  .test_enable(test_mode),
+  .gated_clk(shift_clk)
+);
+
+always @(posedge shift_clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     shifted <= 54'd0;
     round_bit <= 1'b0;
@@ -528,8 +650,16 @@ end
 wire [54:0] sum = {sum_top, sum_mid[19:0], sum_low[19:0]};
 wire        weight_over = ~sum[54] & (|sum[53:39]);
 wire        weight_under = sum[54] & (~&sum[53:39] | ~|sum[38:0]);
+wire        add_clk;
 
-always @(posedge clk or negedge rst_sync_n) begin
+dre_clock_gate u_add_gate (
+  .clk(clk),
+  .enable((state == ADD_LOW) | (state == ADD_MID) | (state == ADD_TOP)),
+  .test_enable(test_mode),
+  .gated_clk(add_clk)
+);
+
+always @(posedge add_clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin
     sum_low <= 21'd0;
     sum_mid <= 21'd0;
