@@ -215,7 +215,7 @@ wire        lane_sum_clk;
 
 dre_clock_gate u_lane_sum_gate (
   .clk(clk),
-  .enable(|lms_sum_valid),
+  .enable((|lms_sum_valid) | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(lane_sum_clk)
 );
@@ -629,7 +629,7 @@ wire        shift_clk;
 
 dre_clock_gate u_shift_gate (
   .clk(clk),
-  .enable(state == SHIFT),
+  .enable((state == SHIFT) | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(shift_clk)
 );
@@ -654,7 +654,7 @@ wire        add_clk;
 
 dre_clock_gate u_add_gate (
   .clk(clk),
-  .enable((state == ADD_LOW) | (state == ADD_MID) | (state == ADD_TOP)),
+  .enable((state == ADD_LOW) | (state == ADD_MID) | (state == ADD_TOP) | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(add_clk)
 );
