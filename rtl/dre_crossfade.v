@@ -110,21 +110,21 @@ wire result_turn = (state > ADD_HIGH);
 
 dre_clock_gate u_stage_gate (
   .clk(clk),
-  .enable(stage_turn | dp_clear),
+  .enable(stage_turn | dp_clear | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(stage_clk)
 );
 
 dre_clock_gate u_multiply_gate (
   .clk(clk),
-  .enable(multiply_turn | dp_clear),
+  .enable(multiply_turn | dp_clear | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(multiply_clk)
 );
 
 dre_clock_gate u_result_gate (
   .clk(clk),
-  .enable(result_turn | dp_clear),
+  .enable(result_turn | dp_clear | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(result_clk)
 );

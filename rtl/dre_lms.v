@@ -62,7 +62,7 @@ wire       settings_clk;
 
 dre_clock_gate u_settings_gate (
   .clk(clk),
-  .enable(frame_go | dp_clear),
+  .enable(frame_go | dp_clear | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(settings_clk)
 );
@@ -312,7 +312,7 @@ wire estimate_clk;
 
 dre_clock_gate u_estimate_gate (
   .clk(clk),
-  .enable((estimate_state != ESTIMATE_IDLE) | dp_clear),
+  .enable((estimate_state != ESTIMATE_IDLE) | dp_clear | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(estimate_clk)
 );
@@ -484,7 +484,7 @@ wire operand_clk;
 
 dre_clock_gate u_operand_gate (
   .clk(clk),
-  .enable((state == SELECT) | (state == ERROR_LOW) | (state == ERROR_HIGH) | (state == GATE) | dp_clear),
+  .enable((state == SELECT) | (state == ERROR_LOW) | (state == ERROR_HIGH) | (state == GATE) | dp_clear | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(operand_clk)
 );
@@ -570,7 +570,7 @@ wire product_clk;
 
 dre_clock_gate u_product_gate (
   .clk(clk),
-  .enable((state == LOAD) | ((state == MULTIPLY) & step_high) | dp_clear),
+  .enable((state == LOAD) | ((state == MULTIPLY) & step_high) | dp_clear | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(product_clk)
 );
@@ -602,7 +602,7 @@ wire partial_clk;
 
 dre_clock_gate u_partial_gate (
   .clk(clk),
-  .enable(((state == MULTIPLY) & ~step_high) | dp_clear),
+  .enable(((state == MULTIPLY) & ~step_high) | dp_clear | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(partial_clk)
 );

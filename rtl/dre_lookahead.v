@@ -93,7 +93,7 @@ wire frame_clk;
 
 dre_clock_gate u_frame_gate (
   .clk(clk),
-  .enable(frame_go | frame_second | post_write | dp_clear),
+  .enable(frame_go | frame_second | post_write | dp_clear | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(frame_clk)
 );
@@ -300,7 +300,7 @@ wire window_clk;
 
 dre_clock_gate u_window_gate (
   .clk(clk),
-  .enable(fir_done | merge_done | dp_clear),
+  .enable(fir_done | merge_done | dp_clear | ~rst_sync_n),
   .test_enable(test_mode),
   .gated_clk(window_clk)
 );
