@@ -35,16 +35,23 @@ def trace(path):
         codes = read_header(handle)
         time = b'0'
         for line in handle:
+            if not line.strip():
+                continue
             first = line[0]
             if first == 35:
                 time = line[1:].strip()
                 continue
             if first in (98, 114):
-                value, code = line.split()
+                fields = line.split()
+                if len(fields) != 2:
+                    raise SystemExit(f'compare_registers: FAIL {path}: unread line "{line.decode().strip()}"')
+                value, code = fields
             elif first in (36,):
                 continue
             else:
                 value, code = line[:1], line[1:].strip()
+                if value not in (b'0', b'1', b'x', b'z', b'X', b'Z') or not code:
+                    raise SystemExit(f'compare_registers: FAIL {path}: unread line "{line.decode().strip()}"')
             entry = hashes.get(code)
             if entry is None:
                 entry = hashes[code] = hashlib.blake2b(digest_size=16)
