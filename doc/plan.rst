@@ -301,6 +301,89 @@ reach a register that far from the ``clk`` mean. Four scan chains of equal lengt
 to ``scan_out[3:0]``, and the scan outputs are gated by ``test_mode`` so that
 the test pads stay quiet in functional mode.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers that load in few cycles sit behind ``dre_clock_gate`` cells, one
+for each group that shares a load condition. A gate's enable is the union of
+every condition under which a register of its group takes a new value, so
+each register holds exactly the values it would hold on ``clk``. Every gate is
+open while ``rst_sync_n`` is low, so that its registers take their reset
+values in the same cycle as the others, and open in test mode
+(``test_mode`` on the gate's test input), so that scan shifts through every
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - registers
+     - flip-flops
+     - enable (besides reset)
+   * - ``dre_cic``
+     - ``u_ring_gate``, ``u_decimated_gate``, ``u_comb_gate``
+     - integrator ring, decimated words, comb states
+     - 1,752
+     - ring turns, decimation, comb run
+   * - ``dre_lms``
+     - ``g_ring[c].u_weight_gate``, ``u_tap_gate``
+     - weight and tap rings of channel ``c``
+     - 2,224
+     - ring turns, pair arrival, clear
+   * - ``dre_lms``
+     - ``u_settings_gate``, ``u_lane_sum_gate``, ``u_estimate_gate``,
+       ``u_operand_gate``, ``u_product_gate``, ``u_partial_gate``,
+       ``u_shift_gate``, ``u_add_gate``
+     - frame settings, lane sums, estimate and its limits, update operands,
+       multiplier halves, shifted step, sums
+     - 725
+     - frame start, lane sum valid, estimate states, update states, clear
+   * - ``dre_lookahead``
+     - ``u_delay_gate``, ``u_pair_gate``, ``u_frame_gate``, ``u_window_gate``
+     - high-gain delay, read pair, frame settings and read address, marks and
+       windows
+     - 832
+     - shift, read return, frame start and second step, FIR done and merge,
+       clear
+   * - ``dre_crossfade``
+     - ``u_stage_gate``, ``u_multiply_gate``, ``u_result_gate``
+     - operands and sums, blend multiplier, factors and output words
+     - 410
+     - the sequencer states that load them, clear
+   * - ``dre_fir``
+     - ``u_setting_gate``, ``g_lane[l].u_round_gate``, ``u_word_gate``
+     - frame settings, rounding, output words and flags
+     - 288
+     - frame start, lane done, rounding valid, clip hit, clear
+   * - ``dre_tdm``
+     - ``u_slot_gate``
+     - slot words and overload flags
+     - 132
+     - frame start
+   * - ``dre_regs``
+     - ``u_setting_gate``, ``u_word_gate``
+     - settings, held coefficient words, write request, read answer
+     - 211
+     - register write; coefficient write, commit or fetch, read
+   * - ``dre_bist``
+     - ``engine[s].u_engine_gate``
+     - March engine and compare of SRAM ``s``
+     - 224
+     - BIST start, BIST or clear sweep busy, sequencer not idle
+
+The BIST mismatch registers are the one exception to the rule above: outside
+a test they no longer follow the SRAM outputs, which only a compare reads, and
+a compare follows a read of the same test with the gate open.
+
+A gate costs about the clock power of two flip-flops (7 uW for the cell on the
+tree against 4.3 uW for a flip-flop's clock pin at the typical corner), so it
+pays for any group of more than a few flip-flops that loads in most cycles
+less than half the time. The groups above hold 16 to 792 flip-flops. The
+registers left on ``clk`` are the sequencers and counters, the FIR lane and
+the schedule registers that change in most cycles, the CIC input stage, the
+dividers and the synchronizers, 811 flip-flops in all.
+
 Timing budgets
 --------------
 

@@ -7,17 +7,18 @@ MUTANT_STATE ?= MULTIPLY
 # CROSSFADE CHANNEL MUTANT
 # Signoff mutant 27 makes the crossfade channel counter take its default branch
 # (channel + 1) in every MULTIPLY cycle. The copy below adds that increment to
-# the MULTIPLY item of a renamed copy of the RTL, and PDR proves that state and
+# the MULTIPLY item of the sequencer in a renamed copy of the RTL, and PDR proves that state and
 # channel agree with the RTL wherever channel is read.
-mutant_proof: rtl/dre_crossfade.v tb/mutant_channel_miter.v
+mutant_proof: rtl/dre_crossfade.v tb/mutant_channel_miter.v tb/mutant_clock_gate.v
 	@mkdir -p $(MUTANT_BUILD)
 	@awk -v state=$(MUTANT_STATE) \
-	  '{ sub(/^module dre_crossfade /, "module dre_crossfade_mutant "); print } \
-	   $$0 == "      " state ": begin" { print "        channel <= channel + 2\047d1;"; found++ } \
+	  '/^\/\/ [A-Z]/ { sequencer = ($$0 == "// SEQUENCER") } \
+	   { sub(/^module dre_crossfade /, "module dre_crossfade_mutant "); print } \
+	   sequencer && $$0 == "      " state ": begin" { print "        channel <= channel + 2\047d1;"; found++ } \
 	   END { exit found != 1 }' rtl/dre_crossfade.v > $(MUTANT_BUILD)/dre_crossfade_mutant.v \
-	  || { echo "MUTANT PROOF FAIL no single $(MUTANT_STATE) item in rtl/dre_crossfade.v"; exit 1; }
+	  || { echo "MUTANT PROOF FAIL no single $(MUTANT_STATE) item in the sequencer of rtl/dre_crossfade.v"; exit 1; }
 	@yosys -q -l $(MUTANT_BUILD)/yosys.log -p " \
-	  read_verilog rtl/dre_crossfade.v $(MUTANT_BUILD)/dre_crossfade_mutant.v; \
+	  read_verilog tb/mutant_clock_gate.v rtl/dre_crossfade.v $(MUTANT_BUILD)/dre_crossfade_mutant.v; \
 	  proc; \
 	  expose dre_crossfade/state dre_crossfade/channel dre_crossfade_mutant/state dre_crossfade_mutant/channel; \
 	  read_verilog tb/mutant_channel_miter.v; \

@@ -21,7 +21,7 @@ $(GATING_BUILD)/reference/rtl:
 
 $(GATING_BUILD)/reference/obj/trace_tb: $(GATING_BUILD)/reference/rtl $(TB_MODELS) $(TB_SOURCES) tests/gating/trace_top.sv
 	$(GATING_VERILATOR) --Mdir $(GATING_BUILD)/reference/obj -o trace_tb $(GATING_BENCH) \
-	  $(patsubst $(abspath rtl)/%,$(GATING_BUILD)/reference/rtl/%,$(GATING_RTL)) $(abspath tests/gating/trace_top.sv) \
+	  $(patsubst $(abspath rtl)/%,$(GATING_BUILD)/reference/rtl/%,$(abspath $(TB_RTL))) $(abspath tests/gating/trace_top.sv) \
 	  > $(GATING_BUILD)/reference/build.log 2>&1 || { tail -20 $(GATING_BUILD)/reference/build.log; exit 1; }
 
 $(GATING_BUILD)/candidate/obj/trace_tb: $(TB_MODELS) $(TB_RTL) $(TB_SOURCES) tests/gating/trace_top.sv
@@ -46,3 +46,24 @@ $(GATING_BUILD)/%.result: $(GATING_BUILD)/reference/obj/trace_tb $(GATING_BUILD)
 gating_compare: $(foreach test,$(GATING_TESTS),$(GATING_BUILD)/$(test).result)
 	@cat $^ | grep "variables compared"
 	@echo "gating_compare: PASS $(words $(GATING_TESTS)) runs"
+
+# The comparison must fail on a copy of the RTL whose LMS estimate gate has lost its
+# clear term. The bench passes that copy, since no run reads the estimate registers
+# between a soft reset and their next load.
+GATING_FAULT_BUILD ?= $(abspath build/gating_fault)
+GATING_FAULT_TEST ?= reset_soft
+
+gating_fault:
+	rm -rf $(GATING_FAULT_BUILD)/rtl
+	mkdir -p $(GATING_FAULT_BUILD)
+	cp -r rtl $(GATING_FAULT_BUILD)/rtl
+	sed -i 's/(estimate_state != ESTIMATE_IDLE) | dp_clear | ~rst_sync_n/(estimate_state != ESTIMATE_IDLE) | ~rst_sync_n/' \
+	  $(GATING_FAULT_BUILD)/rtl/dre_lms.v
+	@if cmp -s rtl/dre_lms.v $(GATING_FAULT_BUILD)/rtl/dre_lms.v; then echo "gating_fault: the fault was not made"; exit 1; fi
+	@$(MAKE) --no-print-directory $(GATING_FAULT_BUILD)/$(GATING_FAULT_TEST).result GATING_BUILD=$(GATING_FAULT_BUILD) \
+	  GATING_RTL="$(patsubst $(abspath rtl)/%,$(GATING_FAULT_BUILD)/rtl/%,$(GATING_RTL))" > $(GATING_FAULT_BUILD)/fault.log 2>&1; \
+	status=$$?; grep "compare_registers" $(GATING_FAULT_BUILD)/fault.log | sed 's/^/fault: /' | head -8; \
+	if [ $$status -eq 0 ]; then echo "gating_fault: the comparison passed the fault"; exit 1; fi; \
+	grep -q "compare_registers: FAIL $(GATING_FAULT_TEST) dut.u_core.u_lms" $(GATING_FAULT_BUILD)/fault.log \
+	  || { echo "gating_fault: no LMS register reported"; tail -5 $(GATING_FAULT_BUILD)/fault.log; exit 1; }; \
+	echo "gating_fault: the comparison fails, as it must"
