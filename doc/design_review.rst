@@ -326,6 +326,102 @@ those changes from the requirements and the changed physical plan alone.
      - Corrected in ``doc/physical.rst``.
      - this review
 
+Fourth round: clock gating and leaf sizing
+------------------------------------------
+
+Release 1.2 gates about 2,200 more flip-flops and sizes the clock tree's leaf
+buffers to their loads (``doc/plan.rst``, "Clock gating"; ``doc/physical.rst``,
+"Clock tree"). It is an RTL change after freeze, and its reason is the clock
+power record of release 1.1 (``runs/clock_power.rst``). The changed plan was
+reviewed from the requirements and the two plan sections alone. The reviewer
+also read the existing gates of the CIC, LMS rings and look-ahead as new;
+those findings are answered for them as they stand since release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - CG-01
+     - A soft reset in mid-traffic leaves the CIC ring, decimated words and
+       comb states behind closed gates, so the first words after it differ
+       from the model.
+     - high
+     - None needed in the RTL: the three CIC gates carry ``dp_clear`` in
+       their enables since release 1.0. The plan's table lacked the term and
+       now states the rule for every group that the soft reset clears.
+     - bench ``test=reset_soft`` (soft reset in traffic, bit-exact against
+       the model; passes on RTL, and in signoff ``gatesim`` on both
+       netlists)
+   * - CG-02
+     - The look-ahead read registers of four SRAMs sit behind one gate, so
+       their clock and the SRAM clock split high in the tree and the read
+       paths lose their margin to on-chip variation.
+     - high
+     - The split is timed, not assumed: every SRAM read path is a register
+       path in the timing run, with the SRAM offset set at placement. The
+       read gates are those of release 1.0 and 1.1.
+     - signoff ``slack`` at every corner in both modes, and ``make sta_ir``
+       at the power-virus drop (release 1.2 run)
+   * - CG-03
+     - An enable from deep logic reaches its gate's latch after the gate's
+       early clock edge.
+     - medium
+     - Enables are register outputs or shallow decodes of registers (the
+       gating table), and the timer checks every gate as a clock gating
+       check.
+     - signoff ``slack`` (its gating items) and ``constrained`` (no
+       unconstrained gate pin), release 1.2 run
+   * - CG-04
+     - An enable misses one load condition, and a register keeps a stale
+       value that shows at the outputs late or never.
+     - medium
+     - Each gated register must take the same value in every cycle as on
+       ``clk``.
+     - ``make gating_compare``: every variable of the chip against release
+       1.1 over all twelve bench runs, only the BIST mismatch registers
+       allowed to differ (passes); ``make gating_fault``: a lost clear term
+       that the bench passes is reported (fails, as it must)
+   * - CG-05
+     - The BIST engine gate closes before the compare of the last word read,
+       so a stuck bit in the last word passes.
+     - medium
+     - The gate stays open while the sequencer is not idle, and the
+       sequencer spends three cycles in its tail and close states after the
+       last read, longer than the compare pipeline.
+     - ``make gating_compare`` (``fail`` and ``done`` registers equal to
+       release 1.1 in ``test=bist``); ``make bist_final`` (planted
+       ``look2`` cell reported on the final netlist)
+   * - CG-06
+     - With the gates open in test mode, scan capture never observes an
+       enable; a stuck-at fault on an enable goes untested.
+     - medium
+     - Not fixed. Driving the gates' test input from ``scan_en`` would let
+       capture follow the enables, but it is an RTL and constraint change
+       that this release does not make. Listed as a weakness.
+     - none; the scan shift simulation covers shift only
+   * - CG-07
+     - ``sg13g2_slgcp_1`` drives a ``buf_16`` subtree root and its output
+       slew moves with placement.
+     - low
+     - The gate output is a clock net that the Liberty slew limits and the
+       balancing measure; the registers' clock-pin slew is the judged
+       figure.
+     - signoff ``electrical`` and ``clocks`` (release 1.2 run)
+   * - CG-08
+     - Balancing to means while the limits bind the extremes; sizing the
+       leaves after the tree builder makes leaf delay depend on load.
+     - low
+     - The tree builder now places the leaf buffer itself
+       (``CTS_SINK_BUFFER``) and balances with it, the sizing only raises
+       drivers over the goal, and nothing hangs on a sized leaf net.
+     - ``flow/report_clocks.tcl`` skew and insertion on the final database
+       (release 1.2 run)
+
 Mutant survivors
 ----------------
 
@@ -384,3 +480,39 @@ follows from the RTL, because every other register has the same logic in
 both copies, and those that read ``channel`` do so only in these two states.
 With mutant 27 on (``+signoff_mutant=27``), all twelve bench runs pass in
 signoff's mutant build, as the check found.
+
+Release 1.2
+~~~~~~~~~~~
+
+On the gated RTL (``make function``, commit ``259e1e7`` and after, same
+draw) the check caught 26 of 30 (26 needed) and 17 of 20 control mutants
+(14 needed), so it passes with no margin on the first draw. Survivors 13 and
+15 are those above, and 29 is mutant 27 above under a new number (``make
+mutant_proof`` still proves it on the gated crossfade). Two are new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - mutant
+     - change
+     - why it survives
+   * - 21
+     - ``state[2]`` inverted in ``state > ADD_HIGH``, the enable of the
+       crossfade result gate
+     - No pin can show it. Of the codes that the sequencer reaches (0 to 9),
+       the flip changes the compare only in ``ADD_HIGH`` (8 becomes 12), so
+       the gate also opens there. The result registers keep their own
+       condition, ``state > ADD_HIGH`` in their always block, and hold in
+       that cycle. It is an extra opening that nothing uses, which signoff's
+       proof did not decide in its time.
+   * - 109 (control)
+     - ``bist_start | bist_busy | clear_busy`` inverted in the BIST engine
+       gate enable
+     - A test gap that the locked bench leaves. The engine gates then close
+       in the cycle of a BIST start, so the results of an earlier test are
+       not cleared. The bench runs BIST once from reset, when the results are
+       already clear, so no run sees it. A second BIST run after a failing
+       one would; the bench is held fixed, so the survivor is listed here and
+       in the release record, and the check passes without it.
+

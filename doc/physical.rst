@@ -727,32 +727,71 @@ on every new route. The fill is not in the extracted parasitics.
 Clock tree
 ----------
 
-``clk`` enters at ``pad_clk`` on the west side beside ``hist1``, and every
-stage above the tree builder's is an ``sg13g2_buf_16`` that ``flow/cts.tcl``
-places and connects itself.
+``clk`` enters at ``pad_clk`` on the west side beside ``hist1``. The trunk
+and branch stages are ``sg13g2_buf_16`` cells that ``flow/cts.tcl`` places and
+connects itself, and the tree builder builds the rest.
 
 * The trunk starts 10 um east of ``hist1`` on the pad's row and runs straight
   to the centre of the ``clk`` sinks, with a buffer every 600 um or less
   (``CTS_TRUNK_SPACING``).
 * From there the sinks are halved six times (``CTS_BRANCH_LEVELS``), each
   time at the median of the wider side of their spread, and each half gets a
-  buffer at its centre. The last halves are 64 taps of about 120 sinks over
-  a few hundred um each, and every sink lies the same number of trunk and
-  branch stages below the pad.
+  buffer at its centre. The sinks are the ungated registers and the clock
+  gates, since most registers now sit behind a gate (``doc/plan.rst``,
+  "Clock gating"). The last halves are 64 taps, and every sink lies the same
+  number of trunk and branch stages below the pad.
 * The tree builder then builds the tree below each tap, and below each clock
   gate and divider, with clusters of at most 8 sinks (the Liberty fanout
   limit binds clock nets too) 50 um across and a buffer every 100 um.
-* ``flow/post_cts.tcl`` measures the mean slow-corner arrival of the registers
-  below each tap and puts delay buffers ahead of the early taps, up to the
-  latest one. It then brings the divided clocks and the gated branches to the
-  mean of the ``clk`` registers, balances the test inputs of the clock muxes,
-  and hangs each SRAM clock gate where its SRAM sees ``clk`` 0.35 ns early at
-  placement (``SRAM_CLOCK_OFFSET``). Routing moved the offsets by up to 0.13
-  ns further (0.336 to 0.499 ns in release 1.1, ``look3`` the latest); the
-  specification allows 0.5 ns. Release 1.0 used 0.3 ns (routed
-  0.306 to 0.416 ns); the SRAM read paths then missed setup at the
-  power-virus IR drop (``doc/ir_timing.rst``), and the input setup of the
-  SRAMs keeps more than 2 ns either way.
+* ``flow/post_cts.tcl`` sizes every buffer that drives registers or gates to
+  the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose slew at
+  each load stays within 150 ps at the slow corner on the placement estimate
+  (``CTS_SLEW_GOAL``). The buffers above them keep the tree builder's
+  ``sg13g2_buf_16``.
+* It then measures the mean slow-corner arrival of the registers below each
+  tap and puts delay buffers ahead of the early taps, up to the latest one.
+  It brings the gated branches to the mean of the ``clk`` registers, moving a
+  late gate up the tree to a net with room under the fanout limit and an
+  early one behind delay buffers, in five passes. The taps then follow that
+  mean, which the gated branches set, since they hold most registers. Then
+  come the divided clocks, the test inputs of the clock muxes, and each SRAM
+  clock gate, hung where its SRAM sees ``clk`` 0.35 ns early at placement
+  (``SRAM_CLOCK_OFFSET``). A last pass raises the size of any leaf driver that
+  the hung gates pushed over the slew goal, ahead of the delay buffers that
+  set the SRAM offsets.
+
+Buffer sizes
+~~~~~~~~~~~~
+
+The clock-pin slew limit of the specification is 150 ps at the typical
+corner on extracted parasitics. The slow corner's output slews are 1.5 times
+the typical ones for these buffers (Liberty, 30 to 80 fF), so 150 ps at the
+slow corner on the placement estimate is 100 ps at the typical corner, and
+leaves half of the limit for what routing adds.
+
+A leaf cluster of 8 flip-flops 50 um across loads its driver with 8 x 2.9 fF
+of clock pins and about 120 um of wire at 0.145 fF/um, 40 fF in all. There a
+``buf_2`` gives 90 ps at the typical corner and 140 ps at the slow one, within
+the goal, and spends 20 fJ of internal energy a cycle against 144 fJ for a
+``buf_16``. The least tree for the 7,767 clocked pins under the fanout limit
+has ceil(7,767 / 8) = 971 leaf buffers, then 122, 16, 2 and 1 above them,
+1,112 in all. Clocked in every cycle, its leaves would take 971 x 20 fJ x
+135.168 MHz = 2.6 mW of internal power and the leaf nets 971 x 40 fF x
+(1.2 V)^2 x 135.168 MHz = 7.6 mW of switching, and the 140 upper buffers
+about 1 mW. Behind the gates most of that stands still.
+
+We tried to size the upper stages too. Sized for 60 ps at their loads they
+come out as ``buf_2`` and ``buf_4`` as well, and the registers then lie 4.8 ns
+after the pad at the slow corner, since the tree builder stacks four to six
+stages below each tap and gate. Trees of our own below the taps and gates,
+grouping the loads by eight in one or two levels, came to 4.3 to 4.7 ns with
+the SRAM offsets out of range, because the gates' branches then need nets far
+up the tree that lie out of reach. Both stay out, and the upper stages keep
+``buf_16``: there are few of them, and with the leaves sized they take a
+third of the tree's power (``runs/clock_power.rst``).
+
+Skew and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification allows 0.6 ns of skew and 3.5 ns of insertion delay at the
 slow corner. We aim at 0.5 ns and 3.2 ns on the final database, because the
@@ -762,17 +801,30 @@ chains of each arm itself, and paths from the pad ran through 15 to 19 stages.
 One branch of the north arm came out 0.6 ns late after the ECO (0.889 ns of
 skew, ``runs/signoff.rst``). ``flow/report_clocks.tcl`` gives the skew, the
 insertion delay, the stages by arm and by tap, the SRAM offsets and the
-clock-buffer density beside the keep-out.
+clock-buffer density beside the keep-out, and ``flow/clock_power.tcl`` the
+power of each clock cell and clock pin with each gated branch scaled by its
+gate's open share under the workload (``flow/gate_rates.py``).
+
+Routing moved the SRAM offsets by up to 0.13 ns further in release 1.1
+(0.336 to 0.499 ns, ``look3`` the latest); the specification allows 0.5 ns.
+Release 1.0 used 0.3 ns (routed 0.306 to 0.416 ns); the SRAM read paths then
+missed setup at the power-virus IR drop (``doc/ir_timing.rst``), and the
+input setup of the SRAMs keeps more than 2 ns either way.
 
 ECO stage
 ---------
 
-``make eco`` takes the routed database into the flow variant ``eco`` and
-repairs it in sessions of one corner each, because with both corners loaded a
-divided clock takes the slow latency up to its divider at the fast corner too.
-Each session extracts the database in an OpenROAD session of its own (the
-extraction drops the router's patches from the database it works on) with
-sign-off's capacitance scaling, repairs, and routes the changed nets again.
+``make eco`` takes the routed database into the flow variant ``eco``.
+``flow/eco_layout.tcl`` first cuts the 65 um TopMetal2 straps of the north
+VDD pads into 20 um strips with 2.5 um slits (TopMetal2 wider than 30 um
+needs slits), so that every later extraction sees the final wires. The
+database is then repaired in sessions of one corner each, because with both
+corners loaded a divided clock takes the slow latency up to its divider at
+the fast corner too. Each session extracts the database in an OpenROAD
+session of its own (the extraction drops the router's patches from the
+database it works on) with sign-off's capacitance scaling, reports the
+annotation of every net in its log, repairs, and routes the changed nets
+again.
 
 #. Slow corner, functional SDC: slew and capacitance, setup, hold.
 #. Fast corner, ``shift.sdc``: slew and capacitance, hold. Nets driven by
@@ -782,10 +834,8 @@ sign-off's capacitance scaling, repairs, and routes the changed nets again.
 
 Every session repairs slew, capacitance and fanout ahead of its timing repair,
 so that the reroutes of one session are repaired in the next and the last one
-leaves no electrical miss. ``flow/eco_layout.tcl`` then cuts the 65 um
-TopMetal2 straps of the north VDD pads into 20 um strips with 2.5 um slits
-(TopMetal2 wider than 30 um needs slits). The flow finishes the result to
-``6_final`` and streams it. Figures are in ``runs/signoff.rst``.
+leaves no electrical miss. The flow finishes the result to ``6_final`` and
+streams it. Figures are in ``runs/closure.rst``.
 
 Flow set-up
 -----------

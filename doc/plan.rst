@@ -307,11 +307,12 @@ Clock gating
 Registers that load in few cycles sit behind ``dre_clock_gate`` cells, one
 for each group that shares a load condition. A gate's enable is the union of
 every condition under which a register of its group takes a new value, so
-each register holds exactly the values it would hold on ``clk``. Every gate is
-open while ``rst_sync_n`` is low, so that its registers take their reset
-values in the same cycle as the others, and open in test mode
-(``test_mode`` on the gate's test input), so that scan shifts through every
-register.
+each register holds exactly the values it would hold on ``clk``. Every group
+that the soft reset clears has the clear (``dp_clear``) in its enable. The
+gates added in release 1.2 are also open while ``rst_sync_n`` is low, so that
+their registers take their reset values in the same cycle as before. Every
+gate is open in test mode (``test_mode`` on the gate's test input), so that
+scan shifts through every register.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +326,7 @@ register.
      - ``u_ring_gate``, ``u_decimated_gate``, ``u_comb_gate``
      - integrator ring, decimated words, comb states
      - 1,752
-     - ring turns, decimation, comb run
+     - ring turns, decimation, comb run, clear
    * - ``dre_lms``
      - ``g_ring[c].u_weight_gate``, ``u_tap_gate``
      - weight and tap rings of channel ``c``

@@ -82,6 +82,15 @@ export CTS_BRANCH_LEVELS = 6
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
+# The tree builder places sg13g2_buf_4 as its leaf buffer and sg13g2_buf_16 above it.
+# After it, each buffer that drives registers or gates takes the smallest size of
+# CTS_BUF_LIST that keeps the slew at its loads within CTS_SLEW_GOAL at the slow corner
+# on estimated parasitics (doc/physical.rst derives both). A buf_4 leaf changes its delay
+# less with its load than a buf_2 (0.19 to 0.26 ns against 0.20 to 0.31 ns from 30 to
+# 80 fF at the slow corner), which the gated branches need to balance.
+export CTS_SINK_BUFFER = sg13g2_buf_4
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_SLEW_GOAL = 0.15
 
 # flow/post_cts.tcl balances the dividers and gated branches, hangs the SRAM clock
 # gates at their offset, reads the SDC again and repairs timing at both corners.

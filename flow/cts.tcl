@@ -224,6 +224,8 @@ foreach pin [all_registers -clock_pins] {
 puts "cts: [llength $clock_nets] nets for the tree builder"
 
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_TRUNK_BUFFER) -root_buf $::env(CTS_TRUNK_BUFFER) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \

@@ -18,6 +18,17 @@ proc extract {odb corner rules} {
   exec openroad -no_init -exit -threads $::env(NUM_CORES) [file join [file dirname $::env(RUN_SCRIPT)] eco_extract.tcl] \
     > $spef.log 2>@1
   read_spef $spef
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [split [string trim [sta::redirect_string_end]] \n]
+  set counts [lsearch -all -inline -regexp $report {^Found \d+}]
+  if {[llength $counts] == 0} {
+    error "eco: no annotation count from report_parasitic_annotation"
+  }
+  puts "eco: parasitics of [file tail $odb] from [file tail $spef]: [join $counts {, }]"
+  foreach line [lrange [lsearch -all -inline -not -regexp $report {^Found \d+}] 0 19] {
+    puts "eco:   unannotated $line"
+  }
 }
 
 proc summary {label} {

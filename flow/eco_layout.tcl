@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(ECO_IN).odb 5_route.sdc
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -39,4 +39,4 @@ foreach net_name {VDD VSS} {
 }
 puts "eco_layout: $split wide TopMetal2 straps slotted"
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb

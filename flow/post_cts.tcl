@@ -75,7 +75,10 @@ proc driver_arrival {net} {
 }
 
 # The ungated clk tree: every net below the clk pad reached through buffers alone.
-# Nets inside delay chains are passed through but not offered.
+# Only the trunk, branch and divider branch nets are offered. A pin hung below a tap
+# would move with the delay buffers that the taps get at the end, and on a leaf net it
+# would slow a leaf buffer sized to its loads. Nets inside delay chains and the tree
+# builder's nets are passed through.
 proc tree_nets {} {
   set found {}
   set pending [list [[[[ord::get_db_block] findInst pad_clk] findITerm p2c] getNet]]
@@ -84,7 +87,7 @@ proc tree_nets {} {
     set pending [lrange $pending 1 end]
     set driver [$net getFirstOutput]
     set inst [$driver getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match clkdelay_* [$inst getName]]} {
+    if {[regexp {^clk_(trunk|branch_|mod_clk|bclk)} [$inst getName]]} {
       set time [clock_arrival $driver]
       if {$time ne ""} {
         lappend found [list $net $inst $time]
@@ -131,6 +134,14 @@ proc hang {iterm target reach {early 0}} {
   }
   if {$best eq "" && $early} {
     return [hang $iterm $target [expr {$reach / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  }
+  # Most registers sit behind gates, so a pin can stand far from a tree net with room.
+  # The reach then doubles, up to four times, and the last sizing pass below takes up
+  # the longer wire.
+  set micron [expr {$reach / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {$best eq "" && $micron < 4 * $::env(CTS_SRAM_REACH)} {
+    puts [format "post_cts: no tree net with room within %.0f um of %s, reach doubled" $micron [$inst getName]]
+    return [hang $iterm $target [expr {2 * $micron}]]
   }
   if {$best eq ""} {
     error "post_cts: no tree net within $reach of [$inst getName]"
@@ -184,6 +195,110 @@ foreach clock [all_clocks] {
 }
 
 set_propagated_clock [all_clocks]
+
+# CLOCK BUFFER SIZES
+# Every buffer that drives registers or gates takes the smallest size of CTS_BUF_LIST
+# whose slew at each of its loads stays within CTS_SLEW_GOAL at the slow corner. The
+# buffers above them keep the tree builder's size, since the tree is four to six levels
+# deep below each tap and gate: sized to their loads as well, they put the registers
+# 4.8 ns after the pad (doc/physical.rst). Buffers go from the leaves up, so that each
+# one sees the input pins of its loads at their final size. A second pass raises the
+# drivers whose loads went over the goal once their own inputs slowed down.
+estimate_parasitics -placement
+set sizes [lmap name $::env(CTS_BUF_LIST) {[ord::get_db] findMaster $name}]
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL" \
+      && [[$output getNet] getSigType] eq "CLOCK"} {
+    dict set tree_buffers [$inst getName] $inst
+  }
+}
+
+proc buffer_height {name} {
+  if {[dict exists $::heights $name]} {
+    return [dict get $::heights $name]
+  }
+  set height 0
+  foreach iterm [[[[dict get $::tree_buffers $name] findITerm X] getNet] getITerms] {
+    set load [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [dict exists $::tree_buffers $load]} {
+      set height [expr {max($height, [buffer_height $load] + 1)}]
+    }
+  }
+  dict set ::heights $name $height
+  return $height
+}
+
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+    }
+  }
+  return [expr {$worst * 1e-9}]
+}
+
+proc drives_leaves {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $::tree_buffers [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set ::tree_buffers $tree_buffers
+set ::heights {}
+set order [lsort -integer -index 1 [lmap name [dict keys $tree_buffers] {list $name [buffer_height $name]}]]
+set before [dict create]
+dict for {name inst} $tree_buffers {
+  dict incr before [[$inst getMaster] getName]
+}
+set ::slew_goal [expr {$::env(CTS_SLEW_GOAL) * 1e-9}]
+set leaf_order {}
+foreach entry $order {
+  if {[drives_leaves [dict get $tree_buffers [lindex $entry 0]]]} {
+    lappend leaf_order $entry
+  }
+}
+set order $leaf_order
+foreach entry $order {
+  set inst [dict get $tree_buffers [lindex $entry 0]]
+  foreach master $sizes {
+    $inst swapMaster $master
+    if {[load_slew $inst] <= $::slew_goal} {
+      break
+    }
+  }
+}
+proc raise_sizes {order sizes} {
+  set raised 0
+  foreach pass {1 2 3} {
+    set over 0
+    foreach entry $order {
+      set inst [dict get $::tree_buffers [lindex $entry 0]]
+      set index [lsearch -exact $sizes [$inst getMaster]]
+      if {[load_slew $inst] > $::slew_goal && $index < [llength $sizes] - 1} {
+        $inst swapMaster [lindex $sizes [expr {$index + 1}]]
+        incr over
+      }
+    }
+    incr raised $over
+    if {$over == 0} {
+      break
+    }
+  }
+  return $raised
+}
+set raised [raise_sizes $order $sizes]
+set after [dict create]
+dict for {name inst} $tree_buffers {
+  dict incr after [[$inst getMaster] getName]
+}
+puts "post_cts: [llength $order] of [dict size $tree_buffers] clock buffers drive registers or gates and were sized, $raised raised again; before: $before; after: $after"
+
 update
 set mean [clock_mean clk]
 puts [format "post_cts: clk registers at %.3f ns after the tree builder" [expr {$mean * 1e9}]]
@@ -267,7 +382,8 @@ set mean [clock_mean clk]
 # GATED BRANCHES
 # The tree builder balances gated branches against the free ones only coarsely. A gate
 # whose registers are early gets delay buffers ahead of its clock pin, and one whose
-# registers are late moves up the tree.
+# registers are late moves up the tree, to a net at or before the arrival it needs,
+# so that the next pass trims it with delay buffers. The last pass only adds them.
 set groups {}
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -282,7 +398,14 @@ foreach pin [all_registers -clock_pins] {
     dict lappend groups [[$driver getInst] getName] $iterm
   }
 }
-foreach pass {1 2 3} {
+# Every gate first moves from the tree builder's nets to the branch net whose arrival
+# lies closest to its own.
+dict for {name registers} $groups {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  hang $clock_pin [driver_arrival [$clock_pin getNet]] $::env(CTS_HANG_REACH)
+}
+update
+foreach pass {1 2 3 4 5 6} {
   set mean [clock_mean clk]
   set moves {}
   dict for {name registers} $groups {
@@ -301,14 +424,37 @@ foreach pass {1 2 3} {
       set count [expr {max(1, round(-$error / $step))}]
       delay_pin $clock_pin $count
       puts [format "post_cts: pass %d %s early by %.3f ns, %d delay buffers" $pass $name [expr {-$error * 1e9}] $count]
-    } else {
-      hang $clock_pin [expr {$arrival - $error}] $::env(CTS_HANG_REACH)
+    } elseif {$pass < 6} {
+      hang $clock_pin [expr {$arrival - $error}] $::env(CTS_HANG_REACH) 1
       puts [format "post_cts: pass %d %s late by %.3f ns, moved to %s" $pass $name [expr {$error * 1e9}] \
         [[$clock_pin getNet] getName]]
     }
   }
   update
 }
+
+# TAPS TO THE MEAN
+# Most registers now sit behind gates, whose branches are deeper than a tap's, so the
+# mean of the clk registers lies after the taps. Each tap whose registers are early on
+# that mean gets delay buffers ahead of the tree builder's buffers below it, which
+# leaves the gates hung on the tap net where they are.
+set mean [clock_mean clk]
+set added 0
+dict for {tap iterms} $taps {
+  set count [expr {round(($mean - [mean_arrival $iterms]) / $step)}]
+  if {$count <= 0} {
+    continue
+  }
+  foreach iterm [[[[$block findInst clk_branch_${tap}_1] findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      delay_pin $iterm $count
+      incr added $count
+    }
+  }
+}
+update
+puts [format "post_cts: taps brought to the clk mean of %.3f ns with %d delay buffers, now from %.3f to %.3f ns" \
+  [expr {$mean * 1e9}] $added {*}[lmap time [tap_spread $taps] {expr {$time * 1e9}}]]
 
 # DIVIDERS
 # Each divider has its own branch from the root, which brings the divided clock's
@@ -442,6 +588,12 @@ set allowance [expr {$step / 2}]
 foreach {clock_pin delay} $moves {
   hang $clock_pin [expr {$target - $delay - $allowance}] $::env(CTS_SRAM_REACH) 1
 }
+
+# LAST SIZES
+# The gates and SRAM gates hung on the tree add loads to its nets, so drivers over the
+# slew goal are raised once more, ahead of the delay buffers that set the SRAM offsets.
+estimate_parasitics -placement
+puts "post_cts: [raise_sizes $order $sizes] clock buffers raised after the balancing"
 update
 set moves {}
 dict for {name pins} $srams {

@@ -9,7 +9,7 @@ SUPPLY_V = 1.2
 SIGNOFF_CORES ?= 14
 DIE_SIDE ?= $(shell awk '/^export DIE_SIDE/ { print $$4 }' $(FLOW_MK_DIR)/config.mk)
 
-.PHONY: signoff signoff_run report_ir report_ir_fault ir_map report_clocks_final scan_sim_final
+.PHONY: signoff signoff_run report_ir report_ir_fault ir_map report_clocks_final scan_sim_final clock_power_final
 
 signoff:
 	mkdir -p build/signoff
@@ -22,7 +22,7 @@ signoff:
 
 # Each own report runs whatever another one gives, and make fails at the end on any miss.
 OWN_REPORTS = report_ir report_ir_fault ir_map report_clocks_final scan_sim_final ir_report ir_report_fault \
-              sta_ir unit_power unit_picture check_views report_targets
+              sta_ir unit_power unit_picture check_views report_targets gating_compare gating_fault clock_power_final
 
 # signoff exits 0 on OPEN and 1 on FAIL. The own reports run either way, and make stops
 # afterwards on a failed verdict.
@@ -56,3 +56,19 @@ report_clocks_final:
 
 scan_sim_final:
 	$(MAKE) scan_sim PLACED_ODB=$(FINAL_ODB) SCAN_SIM_DIR=$(abspath $(ORFS_WORK))/scan_sim_final
+
+# CLOCK POWER ON THE FINAL DATABASE
+# Each clock cell and clocked pin with the sign-off extraction of the typical corner, the
+# gated branches scaled by their gates' open shares under the workload.
+CLOCK_POWER_DIR = build/signoff/clock_power
+
+clock_power_final:
+	$(MAKE) $(GATING_BUILD)/gate_rates.tsv
+	mkdir -p $(CLOCK_POWER_DIR)
+	ODB_FILE=$(FINAL_ODB) SDC_FILE=$(ECO_RESULTS)/6_final.sdc SPEF_FILE=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	  GATE_RATES=$(GATING_BUILD)/gate_rates.tsv OUT_DIR=$(CLOCK_POWER_DIR) \
+	  openroad -no_init -exit -threads 4 $(FLOW_MK_DIR)/clock_power.tcl > $(CLOCK_POWER_DIR)/clock_power.log 2>&1; \
+	status=$$?; grep "^clock_power:" $(CLOCK_POWER_DIR)/clock_power.log | tail -3; \
+	grep -q "^clock_power: DONE" $(CLOCK_POWER_DIR)/clock_power.log && [ $$status -eq 0 ] || exit 1
+	$(PYTHON) $(FLOW_MK_DIR)/clock_power.py $(CLOCK_POWER_DIR)/clock_power.tsv --title "6_final.odb, typical, sign-off extraction" \
+	  | tee $(CLOCK_POWER_DIR)/clock_power.txt

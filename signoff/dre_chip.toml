@@ -134,3 +134,10 @@ from = ["u_core.u_regs.rd_data"]
 to = ["u_core.u_spi.shift_out", "u_core.u_spi.spi_miso"]
 modes = ["func"]
 reason = "read data held stable by the SPI protocol before the spi_sclk edge that loads it"
+
+# GOALS
+# Release 1.2 recovers clock power under the power virus: at most 36 mW at the typical
+# corner, 30% below release 1.1's 51.8 mW.
+[[goal]]
+figure = "power_mw"
+max = 36.0

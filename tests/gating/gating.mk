@@ -67,3 +67,19 @@ gating_fault:
 	grep -q "compare_registers: FAIL $(GATING_FAULT_TEST) dut.u_core.u_lms" $(GATING_FAULT_BUILD)/fault.log \
 	  || { echo "gating_fault: no LMS register reported"; tail -5 $(GATING_FAULT_BUILD)/fault.log; exit 1; }; \
 	echo "gating_fault: the comparison fails, as it must"
+
+# GATE SHARES
+# The share of cycles in which each clock gate passes an edge under the workload, for
+# flow/clock_power.tcl.
+GATING_SEGMENT_PS ?= 168711000
+
+$(GATING_BUILD)/gate_rates.tsv: $(GATING_BUILD)/candidate/obj/trace_tb
+	mkdir -p $(GATING_BUILD)/rates
+	cd $(GATING_BUILD)/rates && ln -sfn $(abspath tb) tb && \
+	  timeout 600 ../candidate/obj/trace_tb +test=workload +period_ns=$(TB_PERIOD_NS) > run.log 2>&1
+	grep -q "^BENCH PASS" $(GATING_BUILD)/rates/run.log
+	grep -q "FIGURE segment_start_ns $$(( $(GATING_SEGMENT_PS) / 1000 ))$$" $(GATING_BUILD)/rates/run.log \
+	  || { echo "gate_rates: the segment start is not $(GATING_SEGMENT_PS) ps"; exit 1; }
+	$(PYTHON) flow/gate_rates.py $(GATING_BUILD)/rates/registers.vcd --from-ps $(GATING_SEGMENT_PS) > $@.tmp
+	rm -f $(GATING_BUILD)/rates/registers.vcd
+	mv $@.tmp $@

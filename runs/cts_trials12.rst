@@ -1,0 +1,85 @@
+Clock tree trials of release 1.2
+================================
+
+Release 1.2 adds clock gates to the RTL and sizes the clock buffers to their
+loads. Each trial below ran the clock tree stage alone (``flow/cts.tcl``, the
+tree builder, ``flow/post_cts.tcl``) on one placement of the gated RTL, in a
+flow variant of its own (``expC`` to ``expL``), with 7 or 8 threads. The
+first one (``expA``) used release 1.1's placement. Each tree was judged at
+the clock tree with the placement estimate of the parasitics:
+``flow/report_clocks.tcl`` for skew, insertion delay and SRAM offsets at the
+slow corner, and ``flow/clock_power.tcl`` for the power of the clock cells at
+the typical corner, each gated branch scaled by its gate's open share under
+the workload (``flow/gate_rates.py``). Release 1.1's own tree, rebuilt at
+``7add818``, gave 0.501 ns of skew, 3.293 ns of insertion delay and 27.5 mW
+for its clock cells on the same measures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree
+     - buffers
+     - skew / insertion (ns)
+     - clock cells (mW)
+   * - ``expA``
+     - release 1.1's tree, every buffer sized to 150 ps at its loads
+     - 1,696 ``buf_2``, 94 ``buf_4``, 17 larger
+     - stopped: registers 5.2 ns after the pad at the tree builder, 525
+       delay buffers to balance the taps
+     -
+   * - ``expC`` to ``expF``
+     - own leaf trees below 16 taps and below every gate, loads grouped by
+       eight, every buffer sized (75 ps above the leaves)
+     - about 1,160 in the trees, 876 to 961 of them ``buf_2``
+     - registers 4.3 to 4.7 ns after the pad; the SRAM gate of ``look3``
+       found no tree net with room within reach (``expC``, ``expE``), or its
+       offset came out at -0.48 ns (``expF``)
+     -
+   * - ``expG``
+     - tree builder below 64 taps, every buffer sized, 60 ps above the
+       leaves
+     - 1,761 ``buf_2``
+     - registers 4.84 ns after the pad at the tree builder
+     -
+   * - ``expH``
+     - tree builder, only the drivers of registers and gates sized, the
+       stages above keep ``buf_16``
+     - 1,188 ``buf_2``, 655 ``buf_16``
+     - 1.174 / 3.502
+     - 11.28
+   * - ``expI``
+     - as ``expH``, taps delayed to the mean of all registers, five
+       balancing passes
+     - as ``expH``, 539 delay cells
+     - 1.246 / 3.964
+     - 12.49
+   * - ``expJ``
+     - as ``expI``, the tree builder's leaf buffer ``buf_4``, gates hung
+       only on ``buf_16`` nets
+     - 1,300 ``buf_4``, 655 ``buf_16``
+     - 1.028 / 3.786
+     - 12.54
+   * - ``expK``
+     - as ``expJ`` with a ``buf_2`` leaf
+     - 1,202 ``buf_2``, 642 ``buf_16``
+     - 1.019 / 3.784
+     - 12.21
+
+What the trials showed:
+
+* Sizing every stage to its load makes each stage slow, and the tree
+  builder's trees are four to six stages deep below each tap and gate. The
+  registers then lie 4.8 to 5.2 ns after the pad against the 3.5 ns limit.
+  The upper stages are few (655 to 700 buffers, 3.5 to 7 mW), so they keep
+  ``buf_16`` and only the leaf drivers are sized.
+* Trees of our own with one or two levels below each tap and gate were not
+  faster, since every buffer was then weak and the gates had to hang far up
+  the tree, where the SRAM gates found no net with room within reach.
+* With the leaves sized, the gated branches no longer balance on the tree
+  builder's nets. In ``expJ`` the means of the gate groups range from 2.96 to
+  3.68 ns: the delay buffers that bring the taps to the mean also delay the
+  gates hung below those taps, after the gates were balanced.
+
+The clock cells take 11 to 13 mW in every trial with sized leaves, 45% of
+release 1.1's 27.5 mW, and the flip-flops on ``clk`` 4.2 mW against 14.8 mW.
