@@ -742,23 +742,27 @@ connects itself, and the tree builder builds the rest.
   number of trunk and branch stages below the pad.
 * The tree builder then builds the tree below each tap, and below each clock
   gate and divider, with clusters of at most 8 sinks (the Liberty fanout
-  limit binds clock nets too) 50 um across and a buffer every 100 um.
+  limit binds clock nets too) 50 um across, ``sg13g2_buf_4`` as the cluster
+  buffer, ``sg13g2_buf_16`` above it, and a buffer every 100 um.
 * ``flow/post_cts.tcl`` sizes every buffer that drives registers or gates to
-  the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose slew at
-  each load stays within 150 ps at the slow corner on the placement estimate
-  (``CTS_SLEW_GOAL``). The buffers above them keep the tree builder's
-  ``sg13g2_buf_16``.
+  the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` whose slew at each
+  load stays within 150 ps at the slow corner on the placement estimate
+  (``CTS_SLEW_GOAL``). The buffers above them keep ``sg13g2_buf_16``.
 * It then measures the mean slow-corner arrival of the registers below each
   tap and puts delay buffers ahead of the early taps, up to the latest one.
-  It brings the gated branches to the mean of the ``clk`` registers, moving a
-  late gate up the tree to a net with room under the fanout limit and an
-  early one behind delay buffers, in five passes. The taps then follow that
-  mean, which the gated branches set, since they hold most registers. Then
-  come the divided clocks, the test inputs of the clock muxes, and each SRAM
-  clock gate, hung where its SRAM sees ``clk`` 0.35 ns early at placement
-  (``SRAM_CLOCK_OFFSET``). A last pass raises the size of any leaf driver that
-  the hung gates pushed over the slew goal, ahead of the delay buffers that
-  set the SRAM offsets.
+  Every clock gate moves from the tree builder's nets to the trunk or branch
+  net whose arrival lies closest to its own, and six passes bring each
+  gate's registers to the mean of the ``clk`` registers: a late gate moves up
+  to a net at or before the arrival it needs, and an early one gets delay
+  buffers ahead of its clock pin. The taps then follow that mean, which the
+  gated branches set since they hold most registers, with delay buffers ahead
+  of the tree builder's buffers below each tap net, so that the gates hung
+  on the tap nets stay where they are. Then come the divided clocks, the test
+  inputs of the clock muxes, and each SRAM clock gate, hung on a branch net
+  where its SRAM sees ``clk`` 0.35 ns early at placement
+  (``SRAM_CLOCK_OFFSET``). A last pass raises the size of any leaf driver
+  that the hung gates pushed over the slew goal, ahead of the delay buffers
+  that set the SRAM offsets.
 
 Buffer sizes
 ~~~~~~~~~~~~
@@ -772,13 +776,18 @@ leaves half of the limit for what routing adds.
 A leaf cluster of 8 flip-flops 50 um across loads its driver with 8 x 2.9 fF
 of clock pins and about 120 um of wire at 0.145 fF/um, 40 fF in all. There a
 ``buf_2`` gives 90 ps at the typical corner and 140 ps at the slow one, within
-the goal, and spends 20 fJ of internal energy a cycle against 144 fJ for a
-``buf_16``. The least tree for the 7,767 clocked pins under the fanout limit
+the goal, and spends 20 fJ of internal energy a cycle against 37 fJ for a
+``buf_4`` and 144 fJ for a ``buf_16``. We take ``buf_4`` as the smallest leaf
+all the same, because its delay moves less with its load (0.19 to 0.26 ns at
+the slow corner from 30 to 80 fF, against 0.20 to 0.31 ns for ``buf_2``), and
+the spread inside the large gated trees sets the skew: the best trial with
+``buf_2`` leaves came to 0.668 ns, and with ``buf_4`` leaves and finer
+balancing to 0.578 ns at the clock tree (``runs/cts_trials12.rst``). The least tree for the 7,767 clocked pins under the fanout limit
 has ceil(7,767 / 8) = 971 leaf buffers, then 122, 16, 2 and 1 above them,
-1,112 in all. Clocked in every cycle, its leaves would take 971 x 20 fJ x
-135.168 MHz = 2.6 mW of internal power and the leaf nets 971 x 40 fF x
-(1.2 V)^2 x 135.168 MHz = 7.6 mW of switching, and the 140 upper buffers
-about 1 mW. Behind the gates most of that stands still.
+1,112 in all. Clocked in every cycle, ``buf_4`` leaves would take 971 x 37 fJ x
+135.168 MHz = 4.9 mW of internal power (2.6 mW as ``buf_2``) and the leaf
+nets 971 x 40 fF x (1.2 V)^2 x 135.168 MHz = 7.6 mW of switching, and the
+140 upper buffers about 1 mW. Behind the gates most of that stands still.
 
 We tried to size the upper stages too. Sized for 60 ps at their loads they
 come out as ``buf_2`` and ``buf_4`` as well, and the registers then lie 4.8 ns
@@ -787,8 +796,8 @@ stages below each tap and gate. Trees of our own below the taps and gates,
 grouping the loads by eight in one or two levels, came to 4.3 to 4.7 ns with
 the SRAM offsets out of range, because the gates' branches then need nets far
 up the tree that lie out of reach. Both stay out, and the upper stages keep
-``buf_16``: there are few of them, and with the leaves sized they take a
-third of the tree's power (``runs/clock_power.rst``).
+``buf_16``: there are few of them, and with the leaves sized they take about
+a third of the tree's power (``runs/cts_trials12.rst``).
 
 Skew and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -65,6 +65,24 @@ for its clock cells on the same measures.
      - 1,202 ``buf_2``, 642 ``buf_16``
      - 1.019 / 3.784
      - 12.21
+   * - ``expL``
+     - gates hoisted to the trunk and branch nets before balancing, taps
+       delayed below the tap net, gates and SRAM gates hung only on branch
+       nets
+     - 1,188 ``buf_2``, 655 ``buf_16``, 550 delay cells
+     - 0.668 / 3.214
+     - 12.25
+   * - ``expM``
+     - release 1.1's clock tree scripts on the gated RTL, nothing sized
+     - 1,976 ``buf_16`` from the tree builder
+     - 0.939 / 3.216
+     - 15.62
+   * - ``expN``
+     - as ``expL`` with ``buf_4`` as the smallest leaf, late gates hung at or
+       before their arrival and trimmed by delay cells, six passes
+     - 1,293 ``buf_4``, 677 ``buf_16``, 489 delay cells
+     - 0.578 / 3.127, SRAM offsets 0.297 to 0.384
+     - 12.46
 
 What the trials showed:
 
@@ -81,5 +99,18 @@ What the trials showed:
   3.68 ns: the delay buffers that bring the taps to the mean also delay the
   gates hung below those taps, after the gates were balanced.
 
+* Hoisting every gate onto the branch nets and delaying the taps below the
+  tap net (``expL``) brought the group means within 0.13 ns of each other.
+  The rest of the skew lies inside the large gated trees, where a ``buf_2``
+  leaf changes its delay with its load (0.20 to 0.31 ns at the slow corner
+  from 30 to 80 fF, against 0.19 to 0.26 ns for ``buf_4``). With ``buf_4``
+  as the smallest leaf and late gates trimmed from the early side
+  (``expN``), skew came to 0.578 ns at the clock tree, under the
+  specification's 0.6 ns and over our aim of 0.5 ns.
+* Release 1.1's scripts on the gated RTL (``expM``) leave the ungated taps
+  0.7 ns ahead of the gated branches, since they balance the gates to a mean
+  that the gates themselves set.
+
 The clock cells take 11 to 13 mW in every trial with sized leaves, 45% of
 release 1.1's 27.5 mW, and the flip-flops on ``clk`` 4.2 mW against 14.8 mW.
+``expN`` is the flow of release 1.2 (commit ``a215dd7``).
