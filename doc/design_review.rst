@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work, from the requirements and the plan
-alone, in two rounds, and the changed physical plan again after the first
-full pass. Each finding below has its failing case, its severity,
+alone, in two rounds, the changed physical plan again after the first full
+pass, and the clock gating and clock tree of release 1.2 in a fourth round. Each finding below has its failing case, its severity,
 the fix now in the specification, and the test or run that covers it. The
 last column says whether that test or run exists and passes; a figure in it
 names the run that gave it.

@@ -113,3 +113,21 @@ Runs
      - 0
      - 0
      - 866,151 um2 cells, L 53.7%, 51.8 mW
+   * - ``clock_power_r11`` (``clock_power.rst``)
+     - ``7add818`` in a clean clone
+     - clock tree, estimated parasitics
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - clock cells 27.5 mW, skew 0.501 ns, insertion 3.293 ns
+   * - ``expA`` to ``expN`` (``cts_trials12.rst``)
+     - ``a215dd7`` and the commits before it
+     - clock tree of the gated RTL, estimated parasitics
+     - see record
+     - see record
+     - see record
+     - not routed
+     - not routed
+     - clock cells 11.3 to 15.6 mW; ``expN`` skew 0.578 ns, insertion 3.127 ns
