@@ -835,6 +835,18 @@ database it works on) with sign-off's capacitance scaling, reports the
 annotation of every net in its log, repairs, and routes the changed nets
 again.
 
+The ECO extraction of release 1.1 left 1,016 drivers of ``6_final.odb``
+unannotated. The release 1.2 run shows what they are (``5_4_eco_slow.log``:
+586 unannotated drivers, 0 partly annotated, after the slotting): 462 dummy
+loads of the tree builder (inverters and ``buf_16`` with no output net), 61
+clock buffers that the balancing left with no load (33 delay buffers, 28 of
+the tree builder's), and 62 pad-side port nets, which have no wire. No net
+with a load lacks parasitics, so the repairs did not work on incomplete
+parasitics, and the slotting, which changes only supply straps, was not the
+cause. The unloaded cells still switch, and ``flow/post_cts.tcl`` now removes
+them after the tree builder and after the balancing (a commit after the
+release 1.2 run, which still holds them).
+
 #. Slow corner, functional SDC: slew and capacitance, setup, hold.
 #. Fast corner, ``shift.sdc``: slew and capacitance, hold. Nets driven by
    input pads are held dont-touch, since buffers cannot go there.

@@ -196,6 +196,43 @@ foreach clock [all_clocks] {
 
 set_propagated_clock [all_clocks]
 
+# UNLOADED BUFFERS
+# A buffer or inverter that drives nothing still switches. The tree builder leaves
+# dummy loads (clkload*, 462 in the release 1.2 run), and moving a gate off the tree
+# builder's nets leaves the buffers that drove it alone with no load. Each goes, and so does a driver that it leaves without
+# a load in turn.
+proc remove_unloaded {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set unloaded {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+      if {$output eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} $master]} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net eq "NULL" || ([$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        lappend unloaded $inst
+      }
+    }
+    if {[llength $unloaded] == 0} {
+      return $removed
+    }
+    foreach inst $unloaded {
+      set master [[$inst getMaster] getName]
+      set net [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+}
+puts "post_cts: [remove_unloaded] clock buffers without a load removed after the tree builder"
+
 # CLOCK BUFFER SIZES
 # Every buffer that drives registers or gates takes the smallest size of CTS_BUF_LIST
 # whose slew at each of its loads stays within CTS_SLEW_GOAL at the slow corner. The
@@ -612,6 +649,11 @@ dict for {name pins} $srams {
   puts [format "post_cts: %s on %s, SRAM clock at %.3f ns, offset %.3f ns" $name [[$clock_pin getNet] getName] \
     [expr {[clock_arrival $sram_pin] * 1e9}] [expr {($mean - [clock_arrival $sram_pin]) * 1e9}]]
 }
+
+# UNLOADED CLOCK BUFFERS
+# The gates and SRAM gates that moved up the tree leave some buffers with no load.
+puts "post_cts: [remove_unloaded] clock buffers without a load removed after the balancing"
+update
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the built tree's mean arrival, so the SDC is read again now.

@@ -84,6 +84,17 @@ for its clock cells on the same measures.
      - 0.578 / 3.127, SRAM offsets 0.297 to 0.384
      - 12.46
 
+Two trials after the release run took its placement (``exp12``, 2 threads):
+``expO`` removed the clock buffers left without a load after the balancing
+(167), and ``expP`` also the tree builder's 462 dummy loads before the
+sizing and 161 unloaded buffers after the balancing, which is the flow of
+the commit after the release run. ``expP`` gave 0.449 ns of skew, 3.015 ns
+of insertion delay, SRAM offsets of 0.325 to 0.440 ns and 11.49 mW for the
+clock cells, against 0.566 ns, 3.020 ns, 0.289 to 0.373 ns and the release
+run's own figures at the same stage. Its largest offsets would pass 0.5 ns
+if routing moves them by 0.13 ns again, as in release 1.1, so the next run
+needs a smaller ``SRAM_CLOCK_OFFSET`` with it.
+
 What the trials showed:
 
 * Sizing every stage to its load makes each stage slow, and the tree

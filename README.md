@@ -139,7 +139,7 @@ module (`$PYTHON_EXE`), Netgen, and Python 3.11 (standard library only).
 | `make vectors` | regenerates the bench's expected data and the workload marks from the model |
 | `make bench` | runs the twelve bench runs in Verilator outside signoff |
 | `make workload_faults` | runs the power-virus workload and three weakened copies, and expects each copy to fail the bench |
-| `make mutant_proof`, `make mutant_proof_fault` | proves that mutant 27 cannot reach a pin, and sees the proof fail on a planted change |
+| `make mutant_proof`, `make mutant_proof_fault` | proves that the crossfade channel mutant (27 in release 1.1, 29 on the gated RTL) cannot reach a pin, and sees the proof fail on a planted change |
 | `make -f tb/tb.mk xcheck` | four-state reset simulation in Icarus |
 | `make synth`, `make floorplan`, `make place` | the flow stages, results under `build/orfs` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets (L utilization, keep-out, SRAM halo, pin sides, SRAM supplies, routing layers, chains) |
@@ -159,6 +159,8 @@ module (`$PYTHON_EXE`), Netgen, and Python 3.11 (standard library only).
 | `make unit_power` | toggle rate and power of each unit at three corners with the sign-off activity (`runs/power_by_unit.rst`) |
 | `make unit_picture`, `make routed_picture` | placement picture by unit and the routed layout picture of the final database |
 | `make bist_final` | gate-level BIST on the final netlist, and a second run with a planted SRAM fault (`runs/bist_final.rst`) |
+| `make gating_compare`, `make gating_fault` | every variable of the chip against release 1.1's RTL over the twelve bench runs, so that the clock gates change no register's value; the fault target drops a clear term from one gate and expects the comparison to fail |
+| `make clock_power_final` | power of each clock cell and clock pin on the final database, each gated branch scaled by its gate's open share under the workload (`flow/clock_power.tcl`, `runs/clock_power.rst`) |
 | `make signoff` | everything from a clean checkout: flow, ECO, GDS, views, the whole sign-off run and the own reports, with stage times in `build/signoff/times.txt` |
 | `make` | the flow, ECO, finished GDS and hand-off views |
 
