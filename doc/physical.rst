@@ -132,6 +132,16 @@ sits at the west end of the north arm beside ``look1``, between the lane
 channel and the LMS, with the SPI port and registers below it. Both are the
 timing-driven placer's choices, and timing closes with them.
 
+We left the FIR there in release 1.2 because its buses to the SRAMs cost
+little power. At placement the data and address nets of each history SRAM
+span 350 to 470 um on average (half-perimeter), those of ``coef`` 90 um. In
+the release 1.2 run's sign-off power the FIR SRAMs' outputs switch 0.039 mW,
+all of FIR control (with the history and coefficient address and read
+registers) 0.52 mW and the lane 1.2 mW of data switching, out of 26.6 mW; the
+first FIR-related instance ranks 42nd by switching power. Moving the FIR
+beside its SRAMs could save a part of the 0.56 mW at most, and the region
+tried before failed in the placer (DPL-0034).
+
 .. list-table::
    :header-rows: 1
 

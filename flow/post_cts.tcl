@@ -233,6 +233,43 @@ proc remove_unloaded {} {
 }
 puts "post_cts: [remove_unloaded] clock buffers without a load removed after the tree builder"
 
+# CLOCK FANOUT
+# The tree builder can leave a buffer with more loads than the fanout limit (the root
+# below the crossfade multiplier gate drove 16 in the release 1.2 run). Such a buffer
+# gets copies beside it on the same input net, and its loads, sorted by position, are
+# shared among them.
+set split 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+  if {[$net getSigType] ne "CLOCK" || [llength $loads] <= $::env(CTS_CLUSTER_SIZE)} {
+    continue
+  }
+  set copies [expr {int(ceil([llength $loads] / double($::env(CTS_CLUSTER_SIZE))))}]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] 1]}]]
+  set share [expr {int(ceil([llength $loads] / double($copies)))}]
+  for {set index 1} {$index < $copies} {incr index} {
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$index]
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block [$net getName]_split$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach entry [lrange $sorted [expr {$index * $share}] [expr {($index + 1) * $share - 1}]] {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect $copy_net
+    }
+    incr split
+  }
+}
+global_connect
+puts "post_cts: $split buffer copies for clock nets over the fanout limit"
+
 # CLOCK BUFFER SIZES
 # Every buffer that drives registers or gates takes the smallest size of CTS_BUF_LIST
 # whose slew at each of its loads stays within CTS_SLEW_GOAL at the slow corner. The

@@ -349,3 +349,167 @@ Left open
   the release 1.0 database and in this run with the same 43 ports.
 * The clock tree: 13 to 16 stages, 2,024 buffers at half the chip's power,
   0.502 ns of skew.
+
+Release 1.2: clock power
+------------------------
+
+Release 1.2 recovers the clock power of release 1.1 (``runs/clock_power.rst``).
+About 2,200 flip-flops that load in under 5% of the cycles under the power
+virus sit behind 28 new clock gates (``doc/plan.rst``, "Clock gating"), and
+the clock tree's leaf drivers are sized to their loads with ``sg13g2_buf_4``
+as the smallest leaf (``doc/physical.rst``, "Clock tree"). The trees tried
+on the way are in ``runs/cts_trials12.rst``. ``make gating_compare`` shows
+every register of the chip taking the same values as release 1.1's RTL over
+the twelve bench runs, only the BIST mismatch registers allowed to differ.
+
+The release run: ``make signoff`` in a fresh clone with an empty ``build/``
+and the lock beside it, at commit ``a215dd7``, 14 threads. Detailed routing
+took 37 min of it. The run started at 11:34; the flow, ECO, GDS and views
+took 2 h 17 min, and sign-off's ``drc`` was still running 71 min into the
+sign-off stage when this record was written, so the verdict, ``make
+sta_ir``, ``ir_report``, ``scan_sim_final``, ``check_views`` and the times
+table are not in it. The own reports below ran by hand in the same build
+while ``drc`` ran.
+
+Sign-off checks that had finished: 27 passed (lock, design, size, bench,
+placement, structure, antenna, coverage, grid, parasitics, corners, slack 42
+of 42, crossings, equiv, exceptions, clocks 19 of 19, sdc, constrained,
+macros, gatesim 24 of 24, mutants, power, rtl, ir, lvs 28 of 28), ``routing``
+open on its ``tool:`` row, and ``electrical`` failed on six fanout items, all
+on one pin::
+
+    FAIL  electrical   13 of 19 items passed, 175 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_core/u_crossfade/multiply_clk/X 16 (at most 8)
+    OPEN  routing      5 of 6 items passed, 628 s
+    PASS  power        4 of 4 items passed, 818 s
+    PASS  lvs          28 of 28 items passed, 1755 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - power, typical (sign-off)
+     - 51.8 mW
+     - 26.6 mW
+   * - power by ``make unit_power``: typical / slow / fast
+     - 52.33 / 41.81 / 65.32 mW
+     - 26.92 / 21.75 / 33.65 mW
+   * - clock tree (``make unit_power``, typical)
+     - 26.1 mW
+     - 11.6 mW
+   * - clock buffers by size
+     - 1,843 ``buf_16``, 217 ``buf_2`` delay cells, others
+     - 706 ``buf_16``, 36 ``buf_8``, 1,301 ``buf_4``, 465 ``buf_2`` delay cells
+   * - flip-flops on ``clk`` / behind gates
+     - 3,206 / 4,552
+     - 961 / 6,798
+   * - stages from the pad
+     - 13 to 16
+     - 11 to 17
+   * - clk skew / insertion, slow (``flow/report_clocks.tcl``)
+     - 0.502 / 2.951 ns
+     - 0.447 / 2.765 ns
+   * - SRAM clock offsets
+     - 0.336 to 0.499 ns
+     - 0.260 to 0.429 ns
+   * - setup, slow: ``func`` / ``shift`` (own timing on sign-off's extraction)
+     - +0.379 / +1.207 ns
+     - +0.306 / +1.237 ns
+   * - hold, fast: ``func`` / ``shift``
+     - +0.058 / +0.058 ns
+     - +0.049 / +0.049 ns
+   * - signoff ``slack`` (both modes, three corners)
+     - 42 of 42
+     - 42 of 42
+   * - with the IR derate (``make sta_ir``)
+     - +0.134 setup, +0.050 hold
+     - not run when recorded; the ECO's last session closed at +0.044 ns under its factor of 1.032
+   * - IR VDD / VSS at 1.25x, clock cells
+     - 0.414% / 0.425%, 0.425%
+     - 0.286% / 0.291%, 0.291%
+   * - electrical
+     - 19 of 19
+     - 13 of 19 (one clock pin over the fanout limit)
+   * - LVS, routing
+     - 28 of 28, 0 violations
+     - 28 of 28, 5 of 6 (the ``tool:`` row)
+   * - DRC
+     - 0 markers
+     - still running when recorded
+   * - mutants
+     - 27 of 30, 16 of 20
+     - 26 of 30, 17 of 20
+
+Power by unit (``make unit_power``, typical, sign-off activity; slow and
+fast corners after the slash):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.1 (mW)
+     - release 1.2 (mW)
+   * - clock tree
+     - 26.1
+     - 11.569 / 9.067 / 14.664
+   * - CIC
+     - 3.7
+     - 3.704 / 3.151 / 4.537
+   * - FIR lane
+     - 4.0
+     - 3.702 / 2.993 / 4.614
+   * - FIR control
+     - 3.4
+     - 2.296 / 1.863 / 2.808
+   * - FIR SRAMs
+     -
+     - 1.523 / 1.287 / 1.993
+   * - LMS
+     - 4.3
+     - 1.101 / 0.914 / 1.365
+   * - pads
+     -
+     - 1.798 / 1.478 / 2.158
+   * - SPI and registers
+     -
+     - 0.451 / 0.360 / 0.548
+   * - crossfade, look-ahead and its SRAMs, TDM, BIST, clocks and resets,
+       AFE port and macro, other
+     -
+     - 0.779 / 0.641 / 0.961
+   * - total
+     - 52.33
+     - 26.923 / 21.754 / 33.648
+
+Clock power by part on the final database (``make clock_power_final``,
+typical, sign-off extraction, gated branches scaled by their gates' open
+shares): trunk 0.108 mW, 126 branch buffers 3.670 mW, 651 inner tree buffers
+3.639 mW, 1,260 leaf drivers 2.511 mW, 465 delay cells 2.057 mW, 50 gates
+0.357 mW, 500 inverters and muxes 0.138 mW, 12.558 mW for the clock cells;
+the 961 flip-flops on ``clk`` take 4.229 mW at their clock pins and the 6,798
+behind gates 1.845 mW. Release 1.1's clock tree on the same measure at its
+clock tree stage: 27.5 mW for the clock cells and 14.8 mW for the flip-flops
+on ``clk``.
+
+What was found on the way:
+
+* The ECO extraction's unannotated drivers (``5_4_eco_slow.log``, 586 after
+  the strap slotting, which now comes first) are the tree builder's 462
+  dummy loads, 61 clock buffers that the balancing left with no load, and 62
+  pad-side port nets without wires. Every net with a load is annotated, so
+  the slotting was not the cause of release 1.1's 1,016. The unloaded cells
+  still take power: the commit after the run removes them in
+  ``flow/post_cts.tcl`` (``expP`` in ``runs/cts_trials12.rst``).
+* One clock net is over the fanout limit: the tree builder's root below the
+  crossfade multiplier gate drives 16 buffers (limit 8), and the ECO's
+  ``repair_design`` leaves clock nets alone. Signoff's ``electrical`` fails
+  its six fanout items on that pin. It stands in ``signoff/pending``; the
+  commit after the run splits clock nets over the limit in
+  ``flow/post_cts.tcl`` (tried at the clock tree, ``expQ``: one copy made).
+* The FIR stays where it is. In this run's sign-off power, the FIR SRAMs'
+  outputs switch 0.039 mW and all of FIR control, with the history and
+  coefficient address and read registers, 0.52 mW of data switching; the
+  first FIR-related instance ranks 42nd by switching power, behind the TDM
+  pads and the clock branches (``doc/physical.rst``, "Macro placement").

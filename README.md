@@ -23,65 +23,77 @@ are in `runs/`; the release runs are in `runs/closure.rst`.
 
 ## Targets
 
-The design is **not signed off**: `signoff` gives **SIGNOFF OPEN**, and the
-only open item is its `tool:` row for the bond-pad openings on TopMetal2.
-28 sign-off checks pass (lock, frozen, rebuilt, levels and faults are not
-applicable), every own report passes, DRC and LVS
-are clean, timing closes in both modes at every corner, and it still closes
-with the power-virus IR drop taken as a late cell derate (`make sta_ir`).
-Static IR drop is 0.43% at 1.25 times the power-virus power against 2%. RTL
-freeze is declared at `b8136d0`. The outline is fixed: die 2,640 um square,
-core 360 to 2,280 um, AFE at (1,280, 360) to (2,280, 1,360).
+The design is **not signed off**. Release 1.2's `make signoff` gave
+**no verdict yet: when this was recorded, its sign-off run had passed 27 checks, failed `electrical` and left `routing` open on its `tool:` row, and `drc` was still running**: besides the `tool:` row for the bond-pad openings on
+TopMetal2, one clock net is over the fanout limit (16 loads against 8), which
+fails signoff's `electrical` and now stands in `signoff/pending`
+(fixed in the flow after the run, not yet run in full). Under the power virus
+the chip takes 26.6 mW at the typical corner against 51.8 mW in release 1.1,
+inside the project's goal of 36 mW and its aim of 30 mW. Timing closes in
+both modes at every corner, by the project's own timing of the final database on sign-off's extraction, and signoff's `slack` passes all 42 items; `make sta_ir` had not run yet. RTL freeze was declared at
+`b8136d0`; release 1.2 changes the RTL after it, for the clock gates, with
+the reason and review in `doc/design_review.rst` ("Fourth round"). The
+outline is fixed: die 2,640 um square, core 360 to 2,280 um, AFE at
+(1,280, 360) to (2,280, 1,360).
 
-Every figure below comes from the release 1.1 run: `make signoff` in a fresh
-clone with an empty `build/`, started at commit `1932586` and fast-forwarded
-before its sign-off stage to `d02c998`, which changes only the recorded
-figures (`runs/closure.rst`). Setup is taken at the slow corner and hold at
-the fast one unless stated.
+Every figure below comes from the release 1.2 run: `make signoff` in a fresh
+clone with an empty `build/`, at commit `a215dd7` (`runs/closure.rst`,
+"Release 1.2"). Setup is taken at the slow corner and hold at the fast one
+unless stated. Release 1.1's figures are kept in `runs/closure.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
+| power, power-virus workload | at most 36.0 mW at the typical corner (the project's goal, aim 30 mW) | 26.6 mW (release 1.1: 51.8 mW); clock tree 11.4 mW (43%); slow 21.8 mW, fast 33.6 mW | signoff `power`, `goals`; `make unit_power` |
 | frame throughput | at most 1,408 clk cycles a frame | 1,408 | signoff `bench`, `test=workload` |
-| cells | about 31,000 (ceiling 62,000) | 31,277 logic cells (signoff `size`); 34,393 in the synthesized netlist; 41,785 standard cells placed and routed | signoff `size`; `make util_l` |
+| cells | about 31,000 (ceiling 62,000) | signoff `size` passes (2 of 2); the count is in the run's report, which was not written yet | signoff `size` |
 | die area | at most 6,969,600 um2 (fixed at freeze) | 6,969,600 um2 | signoff `goals` |
-| L utilization | 53% at RTL freeze | 53.7% (866,151 um2 of cells, 530,842 um2 of SRAM, L 2,600,998 um2) | `make util_l` on the final database |
-| setup, slow corner (WNS / TNS) | not negative | `func` +0.379 / 0 ns; `shift` +1.207 / 0 ns | signoff `slack` |
-| setup, typical and fast | not negative | `func` +2.485 and +3.288 ns; `shift` +4.494 and +6.201 ns | signoff `slack` |
-| hold, slow / typical / fast | not negative | `func` +0.127 / +0.105 / +0.058 ns; `shift` +0.127 / +0.105 / +0.058 ns | signoff `slack` |
-| timing at the power-virus IR drop (late derate x1.0320 slow, x1.0252 fast) | not negative | `func` setup slow +0.134 ns, `shift` +0.946 ns; hold fast +0.050 ns in both modes | `make sta_ir`, `runs/ir_timing.rst` |
+| setup, slow corner (WNS) | not negative | `func` +0.306 ns (`hist3` read data into the BIST compare); `shift` +1.237 ns; signoff `slack` 42 of 42 | `make report_targets` (own timing on sign-off's extraction), signoff `slack` |
+| setup, typical and fast | not negative | pass (signoff `slack`) | signoff `slack` |
+| hold, slow / typical / fast | not negative | fast: `func` +0.049 ns, `shift` +0.049 ns (`coef` data input); every corner passes in signoff `slack` | signoff `slack` |
+| timing at the power-virus IR drop | not negative | not run when recorded (it needs the finished sign-off report); the ECO's last session closed with +0.044 ns of setup under its IR factor of 1.032 | `make sta_ir`; `5_6_eco_setup.log` |
 | uncertainty | 0.22 ns setup, 50 ps hold, both modes | 0.220 / 0.050 ns on every clock in `func` and `shift` | `make report_targets` |
-| AFE pin budgets | paths to and from `u_afe` pins not negative | to the pins: setup +77.062, hold +81.506 ns; from the pins: setup +77.011, hold +81.327 ns (`func`; in `shift` `mclk` is held low) | `make report_targets` |
-| SPI input / output | not negative | inputs: setup +1.000, hold +25.229 ns (`func`), +27.027 and +0.287 ns (`shift`); `spi_miso`: setup +18.805, hold +2.265 ns (`func`) | `make report_targets` |
-| TDM outputs against `tdm_bclk` | not negative | setup +6.383, hold +36.749 ns (`func`); +1.207 and +22.728 ns against `clk` in `shift` | `make report_targets` |
-| slew, capacitance, fanout | Liberty and SDC limits | pass (19 of 19 items) | signoff `electrical` |
-| skew / insertion delay, slow corner | 0.6 ns / 3.5 ns (aim 0.5 / 3.2) | 0.502 / 2.951 ns for `clk` (skew 2 ps over the aim); SRAM clock pins 0.336 to 0.499 ns early (limit 0.5); 13 to 16 stages | `flow/report_clocks.tcl` |
-| clock-pin slew, typical | 150 ps | 100.6 ps | signoff `clocks` |
-| power, power-virus workload | | 51.8 mW at the typical corner (clock tree 26.1 mW) | signoff `power`; `make unit_power` |
-| static IR drop VDD, 1x / 1.25x | 2% at 1.25x | 0.331% (3.97 mV) / 0.414% | signoff `ir`; `make ir_report` |
-| static IR drop VSS, 1x / 1.25x | 2% at 1.25x | 0.340% (4.08 mV) / 0.425% | signoff `ir`; `make ir_report` |
-| IR drop at clock buffers and gates | 1.5% at 1.25x | 0.425% | `make report_ir`, `make ir_report` |
+| AFE pin budgets | paths to and from `u_afe` pins not negative | to the pins: setup +77.090, hold +81.523 ns; from the pins: setup +76.956, hold +81.341 ns (`func`) | `make report_targets` |
+| SPI input / output | not negative | inputs: setup +1.230, hold +25.105 ns (`func`); `spi_miso`: setup +18.747, hold +2.280 ns (`func`) | `make report_targets` |
+| TDM outputs against `tdm_bclk` | not negative | setup +6.445, hold +36.716 ns (`func`) | `make report_targets` |
+| slew, capacitance, fanout | Liberty and SDC limits | slew and capacitance pass; fanout fails on one clock net (16 of 8), pending | signoff `electrical` |
+| skew / insertion delay, slow corner | 0.6 ns / 3.5 ns (aim 0.5 / 3.2) | 0.447 / 2.765 ns for `clk`; SRAM clock pins 0.260 to 0.429 ns early (limit 0.5); 11 to 17 stages | `flow/report_clocks.tcl` |
+| clock buffers | | 706 `buf_16`, 36 `buf_8`, 1,301 `buf_4`, 465 `buf_2` delay cells (release 1.1: 1,843 `buf_16`, 217 `buf_2`) | signoff `power/instances.tsv` |
+| clock-pin slew, typical | 150 ps | pass (signoff `clocks`, 19 of 19) | signoff `clocks` |
+| static IR drop VDD / VSS, 1.25x | 2% at 1.25x | VDD 0.229% (2.75 mV) at 1x, 0.286% at 1.25x; VSS 0.233% (2.79 mV), 0.291% | signoff `ir`; `make report_ir` |
+| IR drop at clock buffers and gates | 1.5% at 1.25x | 0.286% (VDD), 0.291% (VSS) | `make report_ir` |
 | LVS | clean | pass (28 of 28 items) | signoff `lvs` |
-| DRC with density, seal ring and fill | clean | pass, 0 markers (the kit's 947 bond-pad markers are not counted) | signoff `drc` |
-| routing | Metal2 to Metal5, clean | 0 router violations, no open; the 43 bond-pad ports on TopMetal2 are the `tool:` row | signoff `routing` |
-| scan | four equal chains | 4 x 1,939 flops; shift simulation passes on the final database | `make scan_sim` |
-| memory BIST | all nine SRAMs | pass on the final netlist; a planted `look2` cell is reported | `make bist_final` |
-| bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 3 of 3; 27 of 30 and 16 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
+| DRC with density, seal ring and fill | clean | still running when recorded | signoff `drc` |
+| routing | Metal2 to Metal5, clean | 5 of 6 items pass, no router violation; the 43 bond-pad ports on TopMetal2 are the `tool:` row | signoff `routing` |
+| scan | four equal chains | not run on this database when recorded | `make scan_sim` |
+| bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 3 of 3; 26 of 30 and 17 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
+| gated registers | the same values as without the gates | 12 of 12 bench runs equal to release 1.1's RTL, BIST mismatch registers aside; planted fault fails | `make gating_compare`, `make gating_fault` |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit that carries this README. Its design files are
-those of the release 1.1 run (`1932586`, sign-off at `d02c998`); later commits
-change only records, documents and the planted fault of
-`make unit_power_fault`. The verdict is SIGNOFF OPEN with one
-`tool:` row, so the design is not signed off. Against release 1.0 (`3258fdf`,
-also SIGNOFF OPEN on the same row), it closes timing at the power-virus IR
-drop: the ECO repairs with the IR factor in its timing, buffers long nets of
-weak gates on paths that its repair leaves short, and the SRAMs are clocked
-0.35 ns early in place of 0.3 ns (`doc/ir_timing.rst`, `runs/ir_timing.rst`).
+Release 1.2 is the commit that carries this README; its design files are
+those of the run at `a215dd7`, and later commits change records, documents,
+`signoff/pending` and two fixes in `flow/post_cts.tcl` that no full run has
+used yet (unloaded clock buffers removed, clock nets over the fanout limit
+split). A `make signoff` from this commit will therefore not give the figures
+above exactly.
+
+What changed against release 1.1 (commit `7add818`, SIGNOFF OPEN on the
+`tool:` row only, 51.8 mW):
+
+- 28 new clock gates put about 2,200 rarely loaded flip-flops of the register
+  file, BIST engines, FIR settings, rounding and output words, TDM slots,
+  crossfade, look-ahead control and LMS behind gates enabled by their own
+  load conditions (`doc/plan.rst`, "Clock gating"; reason in
+  `runs/clock_power.rst`).
+- The clock tree's leaf drivers are sized to a 150 ps slew goal at the slow
+  corner, the gates are hoisted to the branch nets and balanced in six
+  passes, and the taps follow the mean that the gated branches set
+  (`doc/physical.rst`, "Clock tree"; trials in `runs/cts_trials12.rst`).
+- The ECO slots the pad straps before its sessions and logs the annotation
+  of every net.
 
 Hand-off views, all written by `make views` into `build/handoff` and loaded
-once in their tools by `make check_views` (14 of 14 clean, the three timing
-models in corner order included, `runs/views_load.rst`):
+once in their tools by `make check_views` (`runs/views_load.rst` holds release 1.1's record):
 
 | view | file | rebuild |
 |---|---|---|
@@ -99,28 +111,36 @@ Open items:
 - `routing` `top_layer` (pending, `tool:`): signoff counts the 43 bond-pad
   openings on TopMetal2 as signal nets above Metal5. No signal wire or guide
   runs above Metal5 (`check_floorplan` item `routing_above_metal5` stands in).
-  Retried with signoff 1.6d on the release 1.0 database: the same 43 ports.
-- The clock tree's stage count ranges from 13 to 16 (gates and balancing
-  delay cells), and its 2,024 buffers take half the chip's power. The `clk`
-  skew is 0.502 ns, 2 ps over the project's aim of 0.5 ns (the specification
-  allows 0.6 ns), and `look3`'s clock pin is 0.499 ns early against the
-  specification's 0.5 ns.
-- The tightest margins left: 0.134 ns of setup at the slow corner with the IR
-  derate (`look1` read data into the BIST compare), 0.050 ns of hold at the
-  fast corner with it.
+- `electrical` `fanout/*` (pending): `clknet_0_u_core/u_crossfade/multiply_clk`
+  drives 16 clock buffers against the limit of 8. The flow after the run
+  splits such nets; it has run only to the clock tree.
+- The tree builder's dummy loads and 61 clock buffers left without a load by
+  the balancing are still in this database and take power; the flow after
+  the run removes them (at the clock tree: 0.449 ns of skew, 11.5 mW for the
+  clock cells), and with them the SRAM offsets rise, so the next run needs a
+  smaller `SRAM_CLOCK_OFFSET`.
+- Mutants: 26 of 30 caught, exactly the bar. Survivor 109 (control) is a
+  test gap that the locked bench leaves (a BIST start after a failed test);
+  survivor 21 is an extra gate opening that nothing uses
+  (`doc/design_review.rst`).
+- Scan capture never sees a gate's enable, since every gate is open in test
+  mode (review finding CG-06).
+- The tightest margins: +0.306 ns of setup (`func`, slow) and +0.049 ns of hold (fast), on the project's own timing with sign-off's extraction.
 - The timing model has no usable TDM arcs (`doc/integration.rst`).
-- Signoff's `lock` check was not applicable in the clone, which has no lock
-  beside it; `make test` in the working tree passes it.
 
 Figures on the AFE, the SRAMs' typical-only views and the IR solve are
 estimates, as `runs/ir_report.rst` and `doc/integration.rst` say.
+`runs/ir_report.rst`, `runs/ir_timing.rst`, `runs/targets_timing.rst`,
+`runs/views_load.rst` and `runs/bist_final.rst` still hold release 1.1's
+records; the figures of release 1.2 are in the table above and in
+`runs/closure.rst`. `make bist_final` and `make check_views_fault` were not
+run on the release 1.2 database.
 
-### Release 1.0
+### Earlier releases
 
-Release 1.0 was commit `c9b4e86` (run at `3258fdf`, sign-off at `63e6a8f`):
-SIGNOFF OPEN on the same `tool:` row, with `make sta_ir` failing by 0.052 ns
-at `u_core/u_bist/engine[3].group_bad[3]` (`hist3` read data into the BIST
-compare). Release 1.1 supersedes it; its figures are kept in
+Release 1.1 was commit `7add818` (run at `1932586`, sign-off at `d02c998`):
+SIGNOFF OPEN on the `tool:` row only, 51.8 mW. Release 1.0 was commit
+`c9b4e86`, with `make sta_ir` failing by 0.052 ns. Their figures are in
 `runs/closure.rst`.
 
 ## Tools
