@@ -131,3 +131,12 @@ Runs
      - not routed
      - not routed
      - clock cells 11.3 to 15.6 mW; ``expN`` skew 0.578 ns, insertion 3.127 ns
+   * - ``release_1.2`` (``closure.rst``)
+     - ``a215dd7``, fresh clone, ``make signoff``
+     - recorded while sign-off's ``drc`` still ran; ``electrical`` fails on one clock net's fanout (pending), ``routing`` on its ``tool:`` row
+     - +0.306 (``func`` slow, own timing on sign-off's extraction); slack 42 of 42
+     - not read
+     - +0.049 (fast)
+     - 0
+     - not finished when recorded
+     - 26.6 mW (51.8 in release 1.1), clock tree 11.6 mW
