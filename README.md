@@ -128,6 +128,13 @@ Open items:
 - The tightest margins: +0.306 ns of setup (`func`, slow) and +0.049 ns of hold (fast), on the project's own timing with sign-off's extraction.
 - The timing model has no usable TDM arcs (`doc/integration.rst`).
 
+`runs/signoff.csv` holds this run's figures (power 26.624 mW, setup slack
++0.306 ns, hold slack +0.049 ns, 34,597 synthesized cells, 2.54 m of wire),
+written by `signoff run --only slack,power,routing,exceptions,size --record`
+on the release build after the run's own sign-off had started. That run's
+`record` check therefore compares against release 1.1's figures and will
+fail.
+
 Figures on the AFE, the SRAMs' typical-only views and the IR solve are
 estimates, as `runs/ir_report.rst` and `doc/integration.rst` say.
 `runs/ir_report.rst`, `runs/ir_timing.rst`, `runs/targets_timing.rst`,
