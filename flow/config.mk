@@ -97,11 +97,14 @@ export CTS_SLEW_GOAL = 0.15
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE := $(SDC_FILE)
-# The SRAM clock gates are hung 0.35 ns early at placement. At 0.3 ns the routed offsets
-# came out at 0.306 to 0.416 ns (routing moved the pins up to 0.12 ns further ahead), and
-# the plan allows 0.5 ns. The read paths bind at the power-virus IR drop (sta_ir, -0.052
-# ns at 0.3 ns), while the SRAM input setup keeps 2.2 ns and input hold gains.
-export SRAM_CLOCK_OFFSET = 0.35
+# The SRAM clock gates are hung 0.3 ns early at placement, and the plan allows 0.5 ns.
+# Release 1.1 at 0.3 ns: routed offsets 0.306 to 0.416 ns (routing moved the pins up to
+# 0.12 ns further ahead), read paths -0.052 ns at its power-virus IR drop (sta_ir), so
+# 0.35 ns was taken. Release 1.2 at 0.35 ns: 0.289 to 0.373 ns at the tree, 0.260 to
+# 0.429 ns routed. Removing the unloaded clock buffers (trial expP) raised them to 0.325
+# to 0.440 ns at the tree, which routing could take past 0.5 ns, so 0.3 ns again; the
+# drop is half that of release 1.1, and the SRAM input setup keeps 2.2 ns.
+export SRAM_CLOCK_OFFSET = 0.3
 export CTS_BALANCE_BUFFER = sg13g2_buf_2
 export CTS_BALANCE_STEP = 0.12
 export CTS_BALANCE_TOLERANCE = 0.08
