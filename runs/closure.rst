@@ -365,18 +365,27 @@ the twelve bench runs, only the BIST mismatch registers allowed to differ.
 The release run: ``make signoff`` in a fresh clone with an empty ``build/``
 and the lock beside it, at commit ``a215dd7``, 14 threads. Detailed routing
 took 37 min of it. The run started at 11:34; the flow, ECO, GDS and views
-took 2 h 17 min, and sign-off's ``drc`` was still running 71 min into the
-sign-off stage when this record was written, so the verdict, ``make
-sta_ir``, ``ir_report``, ``scan_sim_final``, ``check_views`` and the times
-table are not in it. The own reports below ran by hand in the same build
-while ``drc`` ran.
+took 2 h 17 min. Sign-off's ``drc`` took 5,131 s, and the sign-off stage
+wrote its report at 15:12; the own reports after it (``scan_sim_final``,
+then ``check_views``, ``bist_final``, ``sta_ir`` and ``ir_report``) were cut
+off at 15:17 when the session ended, so they and the times table are not in
+this record. The own reports below ran by hand in the same build while
+``drc`` ran.
 
-Sign-off checks that had finished: 27 passed (lock, design, size, bench,
+Sign-off verdict: **SIGNOFF FAIL**, on ``electrical`` (the fanout pin below)
+and on ``record``, whose ``runs/signoff.csv`` at the run commit still held
+release 1.1's figures (``cell_area_um2`` 838,660 um2 against 859,200 within
+17,200; power, slack, cells and wire length were within their bands).
+``drc`` passed (863 KLayout rules and density, 0 markers outside the black
+boxes), ``goals`` passed (power 26.624 mW against at most 36).
+
+Sign-off checks (``report.json``): 27 passed (lock, design, size, bench,
 placement, structure, antenna, coverage, grid, parasitics, corners, slack 42
 of 42, crossings, equiv, exceptions, clocks 19 of 19, sdc, constrained,
-macros, gatesim 24 of 24, mutants, power, rtl, ir, lvs 28 of 28), ``routing``
-open on its ``tool:`` row, and ``electrical`` failed on six fanout items, all
-on one pin::
+macros, gatesim 24 of 24, mutants, power, rtl, ir, lvs 28 of 28, drc,
+goals), four had nothing to judge (frozen, rebuilt, levels, faults),
+``routing`` was open on its ``tool:`` row, ``record`` failed as above, and
+``electrical`` failed on six fanout items, all on one pin::
 
     FAIL  electrical   13 of 19 items passed, 175 s
             fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_core/u_crossfade/multiply_clk/X 16 (at most 8)
@@ -425,7 +434,7 @@ on one pin::
      - 42 of 42
    * - with the IR derate (``make sta_ir``)
      - +0.134 setup, +0.050 hold
-     - not run when recorded; the ECO's last session closed at +0.044 ns under its factor of 1.032
+     - not run (cut off with the session); the ECO's last session closed at +0.044 ns under its factor of 1.032
    * - IR VDD / VSS at 1.25x, clock cells
      - 0.414% / 0.425%, 0.425%
      - 0.286% / 0.291%, 0.291%
@@ -437,7 +446,7 @@ on one pin::
      - 28 of 28, 5 of 6 (the ``tool:`` row)
    * - DRC
      - 0 markers
-     - still running when recorded
+     - 0 markers (5,131 s)
    * - mutants
      - 27 of 30, 16 of 20
      - 26 of 30, 17 of 20

@@ -24,10 +24,13 @@ are in `runs/`; the release runs are in `runs/closure.rst`.
 ## Targets
 
 The design is **not signed off**. Release 1.2's `make signoff` gave
-**no verdict yet: when this was recorded, its sign-off run had passed 27 checks, failed `electrical` and left `routing` open on its `tool:` row, and `drc` was still running**: besides the `tool:` row for the bond-pad openings on
-TopMetal2, one clock net is over the fanout limit (16 loads against 8), which
-fails signoff's `electrical` and now stands in `signoff/pending`
-(fixed in the flow after the run, not yet run in full). Under the power virus
+**SIGNOFF FAIL**: 27 checks passed (`drc` among them), `routing` is open on
+its `tool:` row for the bond-pad openings on TopMetal2, `record` failed
+because `runs/signoff.csv` still held release 1.1's figures at the run commit
+(recorded afresh since), and `electrical` failed on one clock net over the
+fanout limit (16 loads against 8), which now stands in `signoff/pending`
+(fixed in the flow after the run, not yet run in full). The own reports after
+sign-off were cut off with the session. Under the power virus
 the chip takes 26.6 mW at the typical corner against 51.8 mW in release 1.1,
 inside the project's goal of 36 mW and its aim of 30 mW. Timing closes in
 both modes at every corner, by the project's own timing of the final database on sign-off's extraction, and signoff's `slack` passes all 42 items; `make sta_ir` had not run yet. RTL freeze was declared at
@@ -45,12 +48,12 @@ unless stated. Release 1.1's figures are kept in `runs/closure.rst`.
 |---|---|---|---|
 | power, power-virus workload | at most 36.0 mW at the typical corner (the project's goal, aim 30 mW) | 26.6 mW (release 1.1: 51.8 mW); clock tree 11.4 mW (43%); slow 21.8 mW, fast 33.6 mW | signoff `power`, `goals`; `make unit_power` |
 | frame throughput | at most 1,408 clk cycles a frame | 1,408 | signoff `bench`, `test=workload` |
-| cells | about 31,000 (ceiling 62,000) | signoff `size` passes (2 of 2); the count is in the run's report, which was not written yet | signoff `size` |
+| cells | about 31,000 (ceiling 62,000) | 31,518 logic cells (34,597 synthesized, buffers and ties included) | signoff `size` |
 | die area | at most 6,969,600 um2 (fixed at freeze) | 6,969,600 um2 | signoff `goals` |
 | setup, slow corner (WNS) | not negative | `func` +0.306 ns (`hist3` read data into the BIST compare); `shift` +1.237 ns; signoff `slack` 42 of 42 | `make report_targets` (own timing on sign-off's extraction), signoff `slack` |
 | setup, typical and fast | not negative | pass (signoff `slack`) | signoff `slack` |
 | hold, slow / typical / fast | not negative | fast: `func` +0.049 ns, `shift` +0.049 ns (`coef` data input); every corner passes in signoff `slack` | signoff `slack` |
-| timing at the power-virus IR drop | not negative | not run when recorded (it needs the finished sign-off report); the ECO's last session closed with +0.044 ns of setup under its IR factor of 1.032 | `make sta_ir`; `5_6_eco_setup.log` |
+| timing at the power-virus IR drop | not negative | not run (cut off with the session); the ECO's last session closed with +0.044 ns of setup under its IR factor of 1.032 | `make sta_ir`; `5_6_eco_setup.log` |
 | uncertainty | 0.22 ns setup, 50 ps hold, both modes | 0.220 / 0.050 ns on every clock in `func` and `shift` | `make report_targets` |
 | AFE pin budgets | paths to and from `u_afe` pins not negative | to the pins: setup +77.090, hold +81.523 ns; from the pins: setup +76.956, hold +81.341 ns (`func`) | `make report_targets` |
 | SPI input / output | not negative | inputs: setup +1.230, hold +25.105 ns (`func`); `spi_miso`: setup +18.747, hold +2.280 ns (`func`) | `make report_targets` |
@@ -62,7 +65,7 @@ unless stated. Release 1.1's figures are kept in `runs/closure.rst`.
 | static IR drop VDD / VSS, 1.25x | 2% at 1.25x | VDD 0.229% (2.75 mV) at 1x, 0.286% at 1.25x; VSS 0.233% (2.79 mV), 0.291% | signoff `ir`; `make report_ir` |
 | IR drop at clock buffers and gates | 1.5% at 1.25x | 0.286% (VDD), 0.291% (VSS) | `make report_ir` |
 | LVS | clean | pass (28 of 28 items) | signoff `lvs` |
-| DRC with density, seal ring and fill | clean | still running when recorded | signoff `drc` |
+| DRC with density, seal ring and fill | clean | pass: 863 KLayout rules and density, 0 markers outside the black boxes (5,131 s) | signoff `drc` |
 | routing | Metal2 to Metal5, clean | 5 of 6 items pass, no router violation; the 43 bond-pad ports on TopMetal2 are the `tool:` row | signoff `routing` |
 | scan | four equal chains | not run on this database when recorded | `make scan_sim` |
 | bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 3 of 3; 26 of 30 and 17 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
