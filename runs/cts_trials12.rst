@@ -95,6 +95,14 @@ run's own figures at the same stage. Its largest offsets would pass 0.5 ns
 if routing moves them by 0.13 ns again, as in release 1.1, so the next run
 needs a smaller ``SRAM_CLOCK_OFFSET`` with it.
 
+``expR`` is the flow of commit ``f234a7c`` on the same placement: unloaded
+buffers and dummy loads removed, clock nets over the fanout limit split (one
+copy made), and ``SRAM_CLOCK_OFFSET`` at 0.3 ns. ``flow/report_clocks.tcl``
+on its ``4_cts.odb`` (slow, placement parasitics): 0.449 ns of skew, 2.566 to
+3.015 ns of insertion delay, SRAM offsets of 0.279 to 0.400 ns, 2,358 clock
+buffers, PASS. The release 1.2 run moved the largest offset up by 0.056 ns
+from the tree to the final database, which would put ``hist0`` near 0.46 ns.
+
 What the trials showed:
 
 * Sizing every stage to its load makes each stage slow, and the tree
