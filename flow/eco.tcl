@@ -185,7 +185,7 @@ proc open_nets {block} {
   return $found
 }
 
-if {$rerouted > 0} {
+proc route_changed {block} {
   detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt \
     -droute_end_iter 64 -or_seed $::env(OR_SEED) -verbose 1
   for {set round 1} {$round <= 3 && [llength [open_nets $block]] > 0} {incr round} {
@@ -201,16 +201,39 @@ if {$rerouted > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt \
       -droute_end_iter 64 -or_seed $::env(OR_SEED) -verbose 1
   }
-  set open [open_nets $block]
-  if {[llength $open] > 0} {
-    puts "eco: WARNING [llength $open] nets left without wires: [lmap net [lrange $open 0 9] {$net getName}]"
+}
+
+proc diodes {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr count
+    }
   }
+  return $count
+}
+
+# A diode that repair_antennas inserts takes the wires off its net, and check_antennas
+# then finds nothing on that net, since it has no wire. The release 1.2 run's last
+# session so left one net open into sign-off (one diode, check_antennas clean, no route
+# after it). Routing follows every inserted diode, and any net still without wires
+# stops the stage.
+if {$rerouted > 0} {
+  route_changed $block
+  set before_diodes [diodes $block]
   repair_antennas -iterations $::env(ANTENNA_REPAIR_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  if {[check_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt \
-      -droute_end_iter 64 -or_seed $::env(OR_SEED) -verbose 1
+  set inserted [expr {[diodes $block] - $before_diodes}]
+  set violations [check_antennas]
+  puts "eco: $inserted diodes inserted, $violations antenna violations, [llength [open_nets $block]] nets without wires"
+  if {$inserted > 0 || $violations > 0 || [llength [open_nets $block]] > 0} {
+    route_changed $block
   }
 }
+set open [open_nets $block]
+if {[llength $open] > 0} {
+  error "eco: [llength $open] nets left without wires: [lmap net [lrange $open 0 9] {$net getName}]"
+}
+puts "eco: 0 nets without wires"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUT)_antennas.log

@@ -1,11 +1,14 @@
 Memory BIST on the final netlist
 ================================
 
-The memory BIST ran on the routed, post-ECO netlist of the release 1.1 run
-(``runs/closure.rst``, fresh clone at commit ``1932586``,
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.v``, 62 masters) with
-``make bist_final`` (``tests/bist/bist.mk``), 12 min 10 s in all. The same
-target on the release 1.0 netlist (commit ``3258fdf``) gave the same lines.
+The memory BIST ran on the routed, post-ECO netlist of the release 1.2 run
+(``runs/closure.rst``, fresh clone at commit ``f234a7c``,
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.v``, 62 masters, with
+the 28 clock gates of release 1.2) with ``make bist_final``
+(``tests/bist/bist.mk``), 20 min 36 s in all, by hand beside that run's
+sign-off stage. The same target on the release 1.1 netlist (commit
+``1932586``, 12 min 10 s) and on the release 1.0 netlist (commit
+``3258fdf``) gave the same lines.
 The target builds one Verilator simulation on 2 threads and runs it twice,
 once clean and once with one stuck SRAM cell, and passes only if all nine SRAMs
 pass the clean run and the planted run fails the faulty SRAM alone.
@@ -74,8 +77,8 @@ Results
      - 0x03FE02
      - ``hist1``
 
-The first pair is the release 1.1 netlist (and, with the same output, the
-release 1.0 one). The second pair ran on the netlist of
+The first pair is the release 1.2 netlist (and, with the same output, the
+release 1.1 and 1.0 ones). The second pair ran on the netlist of
 the first pass (commit ``f59ae4f``) with ``BIST_FAULT=hist1:255:31:1
 BIST_SEED=2`` on the same build and was not repeated. The build took 11 min 44 s in all (Verilator 602 s on 2 threads), and
 each run about 40 s for 33 us of chip time. A missing netlist ends the target
