@@ -16,7 +16,10 @@ set supply $::env(SUPPLY_V)
 
 # CLOCK CELLS
 # A clock cell drives a net that the clock tree marks as a clock: tree buffers, clock gates,
-# muxes and inverters. The clock pads are left out, as their current is.
+# muxes and inverters. The clock pads are left out, as their current is. The solve's
+# files name instances without the database's escapes (clkbuf_0_u_core/u_crossfade/...
+# is clkbuf_0_u_core\/u_crossfade\/... in the database), so both sides drop them; the
+# release 1.2 run's fault target found the tree below every clock gate missed before.
 read_db $::env(ODB_FILE)
 set clock_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -25,7 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      dict set clock_cells [$inst getName] [[$inst getMaster] getName]
+      dict set clock_cells [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName]
     }
   }
 }
