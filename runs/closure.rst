@@ -522,3 +522,117 @@ What was found on the way:
   coefficient address and read registers, 0.52 mW of data switching; the
   first FIR-related instance ranks 42nd by switching power, behind the TDM
   pads and the clock branches (``doc/physical.rst``, "Macro placement").
+
+Release 1.2, second run: the fixes in a fresh clone
+---------------------------------------------------
+
+The second run: ``make signoff`` in a fresh clone with an empty ``build/``
+and the lock beside it, at commit ``f234a7c``, 14 threads, started at 16:08.
+It carries the two fixes of the first run (unloaded clock buffers and dummy
+loads removed, clock nets over the fanout limit split) and hangs the SRAM
+clock pins 0.3 ns early instead of 0.35 ns, since the removal raised the
+offsets at the tree (``expR`` in ``runs/cts_trials12.rst``). Stage times
+(``build/signoff/times.txt``): ``make eco`` 7,168 s (flow and ECO), ``make
+gds`` 238 s, ``make views`` 286 s, ``make signoff_run`` 5,148 s (``drc``
+5,137 s of it).
+
+Sign-off verdict: **SIGNOFF FAIL**, 25 checks passed (``drc`` among them,
+5,137 s, 0 markers), and five failed:
+
+* ``routing``, ``parasitics`` and ``lvs``: one net open,
+  ``u_core/net17089``, a fanout net of the test-mode input that reaches the
+  clock gates' ``SCE`` pins. The ECO's last session (``5_6_eco_setup.log``)
+  inserted one antenna diode on it. ``repair_antennas`` takes the wires off
+  the net that it gives a diode, ``check_antennas`` then reads clean since
+  the net has no wire, and ``flow/eco.tcl`` routed again only on a violation,
+  so the net went into sign-off without wires::
+
+      FAIL  routing  fail opens: 1 of 42289 signal nets open: u_core/net17089
+      FAIL  lvs      fail opens: 1 opens: u_core/net17089 is in 6 pieces
+      eco/6_final.odb: 6 pins, wire none: ANTENNA_285/A u_core/max_cap17115/A ...
+
+* ``electrical``: nothing failed under the pending fanout row any more, and
+  signoff asks for such a row to go. The fanout items themselves passed at
+  every corner (the split made one copy of the crossfade multiplier's root).
+* ``record``: ``runs/signoff.csv`` at the run commit held release 1.1's cell
+  area (859,200 um2 against 834,107 measured; the last ``--record`` had left
+  out the placement check) and the first run's power (26.624 mW against
+  25.520 measured, outside 2%).
+
+The fix (commit ``4f9512c``): ``flow/eco.tcl`` counts the diodes that
+``repair_antennas`` inserts and routes again after any of them, and the stage
+stops on any net left without wires. ``make report_ir_fault`` in this run's
+own reports failed too: the planted drop fell on the split clock buffer,
+whose name in the database carries escaped slashes, and ``flow/report_ir.tcl``
+matched clock cells by the escaped name, so every clock cell below a clock
+gate was left out of its clock-cell figure. Commit ``acc10af`` matches both
+sides without escapes; on this run's solve the figure stays 0.279% (VDD) and
+0.284% (VSS) at 1.25x, and the planted drop now fails at 1.625%.
+
+Figures of this run (sign-off's own unless stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (``a215dd7``)
+     - second run (``f234a7c``)
+   * - power, typical (sign-off)
+     - 26.62 mW
+     - 25.52 mW (clock 10.46 mW in sign-off's split)
+   * - clock buffers by size (sign-off ``power/instances.tsv``)
+     - 706 ``buf_16``, 36 ``buf_8``, 1,301 ``buf_4``, 465 ``buf_2`` delay
+       cells, 462 dummy loads
+     - 700 ``buf_16``, 32 ``buf_8``, 1,236 ``buf_4``, 386 ``buf_2`` delay
+       cells, no dummy load
+   * - stages from the pad
+     - 11 to 17
+     - 11 to 17
+   * - clk skew / insertion, slow (``flow/report_clocks.tcl``, final
+       database, its own SPEF)
+     - 0.447 / 2.765 ns
+     - 0.347 / 2.812 ns
+   * - SRAM clock offsets (same)
+     - 0.260 to 0.429 ns
+     - 0.242 to 0.413 ns
+   * - setup, slow: ``func`` / ``shift`` (signoff ``slack``)
+     - +0.306 / +1.237 ns
+     - +0.408 / +1.132 ns
+   * - setup, typical / fast, ``func``
+     - +2.610 / +3.365 ns
+     - +2.578 / +3.346 ns
+   * - hold, fast / typical / slow, ``func``
+     - +0.049 / +0.086 / +0.135 ns
+     - +0.054 / +0.127 / +0.199 ns
+   * - hold, fast, ``shift``
+     - +0.049 ns
+     - +0.054 ns
+   * - ECO's last session under the IR factor 1.032 (setup)
+     - +0.044 ns
+     - +0.168 ns
+   * - IR VDD / VSS at 1x (signoff ``ir``)
+     - 0.229% / 0.233%
+     - 0.223% / 0.227%
+   * - IR VDD / VSS at 1.25x, clock cells (``make report_ir``)
+     - 0.286% / 0.291%, 0.291%
+     - 0.279% / 0.284%, 0.284%
+   * - clock-pin slew, typical
+     - 104.7 ps
+     - 100.6 ps
+   * - cell area, wire
+     - 838,661 um2, 2.540 m
+     - 834,107 um2, 2.533 m
+   * - DRC
+     - 0 markers (5,131 s)
+     - 0 markers (5,137 s)
+   * - BIST on the final netlist (``make bist_final``, by hand)
+     - not run
+     - pass, planted fault reported (``runs/bist_final.rst``)
+   * - ``make check_views_fault`` (by hand)
+     - not run
+     - pass: four planted faults reported, 43 s
+
+The ECO log shows the annotation asked for in step 5 of the job: the
+extraction ahead of the first session finds 63 unannotated drivers, and all
+that it names are pad-side port nets (``5_4_eco_slow.log``); the tree
+builder's dummy loads and the unloaded clock buffers are gone.
