@@ -23,62 +23,67 @@ are in `runs/`; the release runs are in `runs/closure.rst`.
 
 ## Targets
 
-The design is **not signed off**. Release 1.2's `make signoff` gave
-**SIGNOFF FAIL**: 27 checks passed (`drc` among them), `routing` is open on
-its `tool:` row for the bond-pad openings on TopMetal2, `record` failed
-because `runs/signoff.csv` still held release 1.1's figures at the run commit
-(recorded afresh since), and `electrical` failed on one clock net over the
-fanout limit (16 loads against 8), which now stands in `signoff/pending`
-(fixed in the flow after the run, not yet run in full). The own reports after
-sign-off were cut off with the session. Under the power virus
-the chip takes 26.6 mW at the typical corner against 51.8 mW in release 1.1,
-inside the project's goal of 36 mW and its aim of 30 mW. Timing closes in
-both modes at every corner, by the project's own timing of the final database on sign-off's extraction, and signoff's `slack` passes all 42 items; `make sta_ir` had not run yet. RTL freeze was declared at
-`b8136d0`; release 1.2 changes the RTL after it, for the clock gates, with
-the reason and review in `doc/design_review.rst` ("Fourth round"). The
-outline is fixed: die 2,640 um square, core 360 to 2,280 um, AFE at
-(1,280, 360) to (2,280, 1,360).
+The design is **not signed off**. Release 1.2's latest `make signoff` from a
+fresh clone (commit `f234a7c`, `runs/closure.rst`, "Release 1.2, second
+run") gave **SIGNOFF FAIL**: 25 checks passed, `drc` among them, and
+`routing`, `parasitics` and `lvs` failed on one net that the ECO's antenna
+step left without wires; `electrical` asked for the pending fanout row to go,
+since nothing failed under it any more; and `record` failed on a stale
+`runs/signoff.csv`. The ECO now routes after every diode it inserts and stops
+on any open net (commit `4f9512c`), the pending row is gone, and the csv is
+recorded afresh. SIGNOFF_FIXED_DB_PLACEHOLDER
 
-Every figure below comes from the release 1.2 run: `make signoff` in a fresh
-clone with an empty `build/`, at commit `a215dd7` (`runs/closure.rst`,
-"Release 1.2"). Setup is taken at the slow corner and hold at the fast one
-unless stated. Release 1.1's figures are kept in `runs/closure.rst`.
+Under the power virus the chip takes 25.5 mW at the typical corner against
+51.8 mW in release 1.1, inside the project's goal of 36 mW and its aim of 30
+mW. Timing closes in both modes at every corner in signoff's `slack` (42 of
+42), and with the power-virus IR drop as a derate (`make sta_ir`). RTL freeze
+was declared at `b8136d0`; release 1.2 changes the RTL after it, for the
+clock gates, with the reason and review in `doc/design_review.rst` ("Fourth
+round"). The outline is fixed: die 2,640 um square, core 360 to 2,280 um,
+AFE at (1,280, 360) to (2,280, 1,360).
+
+Every figure below comes from that second run: `make signoff` in a fresh
+clone with an empty `build/`, at commit `f234a7c`, its sign-off and own
+reports (`build/signoff/times.txt`: flow and ECO 7,168 s, GDS 238 s, views
+286 s, sign-off 5,148 s). Setup is taken at the slow corner and hold at the
+fast one unless stated. The figures of release 1.1 and of release 1.2's
+first run (`a215dd7`) are kept in `runs/closure.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, power-virus workload | at most 36.0 mW at the typical corner (the project's goal, aim 30 mW) | 26.6 mW (release 1.1: 51.8 mW); clock tree 11.4 mW (43%); slow 21.8 mW, fast 33.6 mW | signoff `power`, `goals`; `make unit_power` |
+| power, power-virus workload | at most 36.0 mW at the typical corner (the project's goal, aim 30 mW) | 25.5 mW (release 1.1: 51.8 mW); clock tree 10.46 mW (40.5%); slow 20.9 mW, fast 32.2 mW | signoff `power`, `goals`; `make unit_power` |
 | frame throughput | at most 1,408 clk cycles a frame | 1,408 | signoff `bench`, `test=workload` |
 | cells | about 31,000 (ceiling 62,000) | 31,518 logic cells (34,597 synthesized, buffers and ties included) | signoff `size` |
 | die area | at most 6,969,600 um2 (fixed at freeze) | 6,969,600 um2 | signoff `goals` |
-| setup, slow corner (WNS) | not negative | `func` +0.306 ns (`hist3` read data into the BIST compare); `shift` +1.237 ns; signoff `slack` 42 of 42 | `make report_targets` (own timing on sign-off's extraction), signoff `slack` |
-| setup, typical and fast | not negative | pass (signoff `slack`) | signoff `slack` |
-| hold, slow / typical / fast | not negative | fast: `func` +0.049 ns, `shift` +0.049 ns (`coef` data input); every corner passes in signoff `slack` | signoff `slack` |
-| timing at the power-virus IR drop | not negative | not run (cut off with the session); the ECO's last session closed with +0.044 ns of setup under its IR factor of 1.032 | `make sta_ir`; `5_6_eco_setup.log` |
+| setup, slow corner (WNS) | not negative | `func` +0.408 ns (`look3` read data into the BIST compare); `shift` +1.132 ns (`tdm_data` out); signoff `slack` 42 of 42 | signoff `slack`, `make report_targets` |
+| setup, typical and fast | not negative | `func` +2.578 / +3.346 ns, `shift` +4.458 / +6.188 ns | signoff `slack` |
+| hold, slow / typical / fast | not negative | `func` +0.199 / +0.127 / +0.054 ns, `shift` the same to 0.1 ps (`coef` data input at fast) | signoff `slack` |
+| timing at the power-virus IR drop | not negative | pass: `func` setup +0.249 ns (late cell derate x1.0212), hold +0.045 ns (x1.0167); `shift` setup +0.957 ns, hold +0.045 ns | `make sta_ir` |
 | uncertainty | 0.22 ns setup, 50 ps hold, both modes | 0.220 / 0.050 ns on every clock in `func` and `shift` | `make report_targets` |
-| AFE pin budgets | paths to and from `u_afe` pins not negative | to the pins: setup +77.090, hold +81.523 ns; from the pins: setup +76.956, hold +81.341 ns (`func`) | `make report_targets` |
-| SPI input / output | not negative | inputs: setup +1.230, hold +25.105 ns (`func`); `spi_miso`: setup +18.747, hold +2.280 ns (`func`) | `make report_targets` |
-| TDM outputs against `tdm_bclk` | not negative | setup +6.445, hold +36.716 ns (`func`) | `make report_targets` |
-| slew, capacitance, fanout | Liberty and SDC limits | slew and capacitance pass; fanout fails on one clock net (16 of 8), pending | signoff `electrical` |
-| skew / insertion delay, slow corner | 0.6 ns / 3.5 ns (aim 0.5 / 3.2) | 0.447 / 2.765 ns for `clk`; SRAM clock pins 0.260 to 0.429 ns early (limit 0.5); 11 to 17 stages | `flow/report_clocks.tcl` |
-| clock buffers | | 706 `buf_16`, 36 `buf_8`, 1,301 `buf_4`, 465 `buf_2` delay cells (release 1.1: 1,843 `buf_16`, 217 `buf_2`) | signoff `power/instances.tsv` |
-| clock-pin slew, typical | 150 ps | pass (signoff `clocks`, 19 of 19) | signoff `clocks` |
-| static IR drop VDD / VSS, 1.25x | 2% at 1.25x | VDD 0.229% (2.75 mV) at 1x, 0.286% at 1.25x; VSS 0.233% (2.79 mV), 0.291% | signoff `ir`; `make report_ir` |
-| IR drop at clock buffers and gates | 1.5% at 1.25x | 0.286% (VDD), 0.291% (VSS) | `make report_ir` |
-| LVS | clean | pass (28 of 28 items) | signoff `lvs` |
-| DRC with density, seal ring and fill | clean | pass: 863 KLayout rules and density, 0 markers outside the black boxes (5,131 s) | signoff `drc` |
-| routing | Metal2 to Metal5, clean | 5 of 6 items pass, no router violation; the 43 bond-pad ports on TopMetal2 are the `tool:` row | signoff `routing` |
-| scan | four equal chains | not run on this database when recorded | `make scan_sim` |
-| bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 3 of 3; 26 of 30 and 17 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
-| gated registers | the same values as without the gates | 12 of 12 bench runs equal to release 1.1's RTL, BIST mismatch registers aside; planted fault fails | `make gating_compare`, `make gating_fault` |
+| AFE pin budgets | paths to and from `u_afe` pins not negative | to the pins: setup +77.070, hold +81.536 ns; from the pins: setup +77.050, hold +81.322 ns (`func`) | `make report_targets` |
+| SPI input / output | not negative | inputs: setup +1.173, hold +25.113 ns (`func`); `spi_miso`: setup +18.731, hold +2.282 ns (`func`) | `make report_targets` |
+| TDM outputs against `tdm_bclk` | not negative | setup +6.367, hold +36.711 ns (`func`) | `make report_targets` |
+| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 limit items pass at every corner, fanout included; the 20th item asked for the pending fanout row to go (removed since) | signoff `electrical` |
+| skew / insertion delay, slow corner | 0.6 ns / 3.5 ns (aim 0.5 / 3.2) | 0.347 / 2.812 ns for `clk`; SRAM clock pins 0.242 to 0.413 ns early (limit 0.5); 11 to 17 stages | `flow/report_clocks.tcl` |
+| clock buffers | | 700 `buf_16`, 32 `buf_8`, 1,236 `buf_4`, 386 `buf_2` delay cells, no dummy load (release 1.1: 1,843 `buf_16`, 217 `buf_2`) | signoff `power/instances.tsv` |
+| clock-pin slew, typical | 150 ps | 100.6 ps (signoff `clocks`, 19 of 19) | signoff `clocks` |
+| static IR drop VDD / VSS, 1.25x | 2% at 1.25x | VDD 0.223% (2.68 mV) at 1x, 0.279% at 1.25x; VSS 0.227% (2.73 mV), 0.284% | signoff `ir`; `make report_ir` |
+| IR drop at clock buffers and gates | 1.5% at 1.25x | 0.279% (VDD), 0.284% (VSS), by `flow/report_ir.tcl` of `acc10af` on the run's solve; the run's own `report_ir_fault` failed, which found the clock cells below the gates left out before that fix | `make report_ir`, `make report_ir_fault` |
+| LVS | clean | 27 of 28: `opens` fails on the one net without wires | signoff `lvs` |
+| DRC with density, seal ring and fill | clean | pass: 0 markers outside the black boxes (5,137 s) | signoff `drc` |
+| routing | Metal2 to Metal5, clean | 4 of 6: the open net, and the 43 bond-pad ports on TopMetal2 (the `tool:` row); 0 router violations | signoff `routing` |
+| scan | four equal chains | pass: chains of 1,940, 1,939, 1,939 and 1,939 flops | `make scan_sim_final` |
+| memory BIST on the final netlist | nine SRAMs pass, a planted cell is reported | pass (`runs/bist_final.rst`, by hand beside the sign-off stage) | `make bist_final` |
+| bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 98.96% lines, 95.65% branches; 26 of 30 and 17 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
+| gated registers | the same values as without the gates | GATING_PLACEHOLDER | `make gating_compare`, `make gating_fault` |
 
 ## Release 1.2
 
-Release 1.2 is the commit that carries this README; its design files are
-those of the run at `a215dd7`, and later commits change records, documents,
-`signoff/pending` and two fixes in `flow/post_cts.tcl` that no full run has
-used yet (unloaded clock buffers removed, clock nets over the fanout limit
-split). A `make signoff` from this commit will therefore not give the figures
-above exactly.
+Release 1.2 is not yet signed off. Its design files are those of commit
+`f234a7c` with the ECO fix of `4f9512c`; later commits change records,
+documents, `signoff/pending`, `runs/signoff.csv` and the own check
+`flow/report_ir.tcl`. A `make signoff` from this commit is the run that
+should sign it off.
 
 What changed against release 1.1 (commit `7add818`, SIGNOFF OPEN on the
 `tool:` row only, 51.8 mW):
@@ -90,10 +95,12 @@ What changed against release 1.1 (commit `7add818`, SIGNOFF OPEN on the
   `runs/clock_power.rst`).
 - The clock tree's leaf drivers are sized to a 150 ps slew goal at the slow
   corner, the gates are hoisted to the branch nets and balanced in six
-  passes, and the taps follow the mean that the gated branches set
-  (`doc/physical.rst`, "Clock tree"; trials in `runs/cts_trials12.rst`).
-- The ECO slots the pad straps before its sessions and logs the annotation
-  of every net.
+  passes, the taps follow the mean that the gated branches set, unloaded
+  buffers and dummy loads are removed, and clock nets over the fanout limit
+  are split (`doc/physical.rst`, "Clock tree"; trials in
+  `runs/cts_trials12.rst`). The SRAM clock pins are hung 0.3 ns early.
+- The ECO slots the pad straps before its sessions, logs the annotation of
+  every net, routes after every antenna diode and stops on any open net.
 
 Hand-off views, all written by `make views` into `build/handoff` and loaded
 once in their tools by `make check_views` (`runs/views_load.rst` holds release 1.1's record):
@@ -111,40 +118,35 @@ once in their tools by `make check_views` (`runs/views_load.rst` holds release 1
 
 Open items:
 
+- A clean `make signoff` of release 1.2 from a fresh clone with the ECO fix:
+  not run yet (a run takes about 3 h 45 min here).
 - `routing` `top_layer` (pending, `tool:`): signoff counts the 43 bond-pad
   openings on TopMetal2 as signal nets above Metal5. No signal wire or guide
   runs above Metal5 (`check_floorplan` item `routing_above_metal5` stands in).
-- `electrical` `fanout/*` (pending): `clknet_0_u_core/u_crossfade/multiply_clk`
-  drives 16 clock buffers against the limit of 8. The flow after the run
-  splits such nets; it has run only to the clock tree.
-- The tree builder's dummy loads and 61 clock buffers left without a load by
-  the balancing are still in this database and take power; the flow after
-  the run removes them (at the clock tree: 0.449 ns of skew, 11.5 mW for the
-  clock cells), and with them the SRAM offsets rise, so the next run needs a
-  smaller `SRAM_CLOCK_OFFSET`.
+  Tried again in both release 1.2 runs with signoff 1.6d: the same 43 ports.
 - Mutants: 26 of 30 caught, exactly the bar. Survivor 109 (control) is a
   test gap that the locked bench leaves (a BIST start after a failed test);
   survivor 21 is an extra gate opening that nothing uses
   (`doc/design_review.rst`).
 - Scan capture never sees a gate's enable, since every gate is open in test
   mode (review finding CG-06).
-- The tightest margins: +0.306 ns of setup (`func`, slow) and +0.049 ns of hold (fast), on the project's own timing with sign-off's extraction.
+- The tightest margins: +0.054 ns of hold (fast, the `coef` data input) and
+  +0.045 ns of hold at the IR derate.
 - The timing model has no usable TDM arcs (`doc/integration.rst`).
 
-`runs/signoff.csv` holds this run's figures (power 26.624 mW, setup slack
-+0.306 ns, hold slack +0.049 ns, 34,597 synthesized cells, 2.54 m of wire),
-written by `signoff run --only slack,power,routing,exceptions,size --record`
-on the release build after the run's own sign-off had started. That run's
-`record` check therefore compares against release 1.1's figures and will
-fail.
+`runs/signoff.csv` holds the figures of the database with the ECO fix (power
+25.520 mW, setup slack +0.408 ns, hold slack +0.054 ns, cell area 834,107
+um2, 2.53 m of wire), written by `signoff run --only
+bench,placement,slack,power,routing,exceptions,size --record` on that build.
+The first release 1.2 run's `--record` had left out the placement check, so
+the cell area had stayed at release 1.1's.
 
 Figures on the AFE, the SRAMs' typical-only views and the IR solve are
 estimates, as `runs/ir_report.rst` and `doc/integration.rst` say.
-`runs/ir_report.rst`, `runs/ir_timing.rst`, `runs/targets_timing.rst`,
-`runs/views_load.rst` and `runs/bist_final.rst` still hold release 1.1's
-records; the figures of release 1.2 are in the table above and in
-`runs/closure.rst`. `make bist_final` and `make check_views_fault` were not
-run on the release 1.2 database.
+`runs/ir_report.rst`, `runs/targets_timing.rst` and `runs/power_by_unit.rst`
+are written by their own reports; `runs/ir_timing.rst` and
+`runs/views_load.rst` still hold release 1.1's records, and the figures of
+release 1.2 for them are in the table above and in `runs/closure.rst`.
 
 ### Earlier releases
 
