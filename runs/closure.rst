@@ -636,3 +636,18 @@ The ECO log shows the annotation asked for in step 5 of the job: the
 extraction ahead of the first session finds 63 unannotated drivers, and all
 that it names are pad-side port nets (``5_4_eco_slow.log``); the tree
 builder's dummy loads and the unloaded clock buffers are gone.
+
+The fixed database
+~~~~~~~~~~~~~~~~~~
+
+With ``flow/eco.tcl`` of commit ``4f9512c``, the ECO's last session
+(``5_6_eco_setup``, from the second run's ``5_eco_fast.odb``) ran again in a
+clone at that commit whose ``build/`` was a copy of the second run's; ``make``
+then finished the database, the GDS and the views, and ``make signoff_run``
+judged it. This is not a fresh-clone run: the flow up to the ECO's second
+session is the second run's. The session's log shows the fix at work::
+
+    eco: 1 diodes inserted, 0 antenna violations, 1 nets without wires
+    eco: 0 nets without wires
+
+FIXED_DB_RESULT

@@ -31,7 +31,12 @@ step left without wires; `electrical` asked for the pending fanout row to go,
 since nothing failed under it any more; and `record` failed on a stale
 `runs/signoff.csv`. The ECO now routes after every diode it inserts and stops
 on any open net (commit `4f9512c`), the pending row is gone, and the csv is
-recorded afresh. SIGNOFF_FIXED_DB_PLACEHOLDER
+recorded afresh. With the fix, the ECO's last session was run again on a
+copy of that run's build (not a fresh clone), and signoff judged the result
+(`runs/closure.rst`, "The fixed database"): when this was written,
+`parasitics`, `electrical` (19 of 19) and every other check that had ended
+passed, `routing` was open on its `tool:` row only, and `lvs` and `drc` were
+still running.
 
 Under the power virus the chip takes 25.5 mW at the typical corner against
 51.8 mW in release 1.1, inside the project's goal of 36 mW and its aim of 30
@@ -75,7 +80,7 @@ first run (`a215dd7`) are kept in `runs/closure.rst`.
 | scan | four equal chains | pass: chains of 1,940, 1,939, 1,939 and 1,939 flops | `make scan_sim_final` |
 | memory BIST on the final netlist | nine SRAMs pass, a planted cell is reported | pass (`runs/bist_final.rst`, by hand beside the sign-off stage) | `make bist_final` |
 | bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 98.96% lines, 95.65% branches; 26 of 30 and 17 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
-| gated registers | the same values as without the gates | GATING_PLACEHOLDER | `make gating_compare`, `make gating_fault` |
+| gated registers | the same values as without the gates | the own report was still running on this run when this was written; on the run at `a215dd7`: 12 of 12 bench runs equal to release 1.1's RTL, BIST mismatch registers aside, and the planted fault fails | `make gating_compare`, `make gating_fault` |
 
 ## Release 1.2
 
