@@ -650,4 +650,7 @@ session is the second run's. The session's log shows the fix at work::
     eco: 1 diodes inserted, 0 antenna violations, 1 nets without wires
     eco: 0 nets without wires
 
-FIXED_DB_RESULT
+Sign-off of the fixed database, when this was written: 25 checks passed, among
+them ``parasitics`` (3 of 3) and ``electrical`` (19 of 19); ``routing`` was
+open on its ``tool:`` row only (5 of 6, no net open); ``lvs``, ``drc`` and
+the own reports were still running.
