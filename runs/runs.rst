@@ -133,10 +133,37 @@ Runs
      - clock cells 11.3 to 15.6 mW; ``expN`` skew 0.578 ns, insertion 3.127 ns
    * - ``release_1.2`` (``closure.rst``)
      - ``a215dd7``, fresh clone, ``make signoff``
-     - recorded while sign-off's ``drc`` still ran; ``electrical`` fails on one clock net's fanout (pending), ``routing`` on its ``tool:`` row
-     - +0.306 (``func`` slow, own timing on sign-off's extraction); slack 42 of 42
-     - not read
+     - SIGNOFF FAIL: ``electrical`` on one clock net's fanout, ``record`` on a stale csv; ``routing`` open on its ``tool:`` row
+     - +0.306 (``func`` slow); slack 42 of 42
+     - 0.000
      - +0.049 (fast)
      - 0
-     - not finished when recorded
+     - 0 markers
      - 26.6 mW (51.8 in release 1.1), clock tree 11.6 mW
+   * - ``expR`` (``cts_trials12.rst``)
+     - ``f234a7c``
+     - clock tree, estimated parasitics
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - skew 0.449 ns, insertion 3.015 ns, SRAM offsets 0.279 to 0.400 ns
+   * - ``release_1.2`` second run (``closure.rst``)
+     - ``f234a7c``, fresh clone, ``make signoff``
+     - SIGNOFF FAIL: one net left open by the ECO's antenna step (``routing``, ``parasitics``, ``lvs``), a stale pending row, ``record``
+     - +0.408 (``func`` slow); slack 42 of 42; +0.249 at the IR derate
+     - 0.000
+     - +0.054 (fast)
+     - 0
+     - 0 markers
+     - 25.5 mW, clock tree 10.5 mW, skew 0.347 ns
+   * - fixed database (``closure.rst``)
+     - ``4f9512c``, last ECO session again on a copy of the second run's build
+     - see record
+     - +0.408 (``func`` slow)
+     - 0.000
+     - +0.054 (fast)
+     - 0
+     - see record
+     - 25.5 mW
