@@ -3,8 +3,8 @@ Static IR drop at the power-virus load
 
 This file is written by ``flow/ir_report.py`` (``make ir_report``) from the sign-off solve in
 ``build/signoff/dre_chip/ir`` and the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 933c0d8ca31e, the one that
-sign-off ran on), with the repository at commit d02c998. Edit the script, not this file.
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 c657924617de, the one that
+sign-off ran on), with the repository at commit f234a7c. Edit the script, not this file.
 
 The solve
 ---------
@@ -12,8 +12,8 @@ The solve
 Sign-off's ``ir`` check solves each core rail as a resistive network with OpenROAD's PSM. The load
 is each instance's average power on the power-virus workload (run ``test=workload``, mode ``func``)
 from the sign-off power analysis at the ``typ_1p20V_25C`` corner with extracted parasitics. The chip
-draws 51.8 mW there, of which the pads take 1.80 mW. The pads' own current is left out, so each rail
-carries 50.0 mW at 1.2 V (41.7 mA). Each rail is fed at the bond pads of its six supply pads, on
+draws 25.5 mW there, of which the pads take 1.80 mW. The pads' own current is left out, so each rail
+carries 23.7 mW at 1.2 V (19.8 mA). Each rail is fed at the bond pads of its six supply pads, on
 TopMetal2, from ideal sources. Layer and via resistances are the kit's.
 
 A static solve is linear in the load current, so every drop at 1.25 times the power-virus power is
@@ -32,19 +32,19 @@ same rails. Where a filler and a cell that draws current drop the same, the cell
      - limit
      - where
    * - VDD
-     - 146,948
-     - 3.97 mV (0.331%)
-     - 4.97 mV (0.414%)
+     - 149,902
+     - 2.68 mV (0.223%)
+     - 3.35 mV (0.279%)
      - 2.0%
-     - ``clkbuf_3_6__f_clk_branch_000000_1_net`` (sg13g2_buf_16) at (762, 511), west arm, south end
+     - ``clkdelay_69`` (sg13g2_buf_2) at (694, 526), west arm, south end
    * - VSS
-     - 146,939
-     - 4.08 mV (0.340%)
-     - 5.10 mV (0.425%)
+     - 149,893
+     - 2.73 mV (0.227%)
+     - 3.41 mV (0.284%)
      - 2.0%
-     - ``clkbuf_0_clk_branch_000000_1_net`` (sg13g2_buf_16) at (700, 521), west arm, south end
+     - ``clkdelay_68`` (sg13g2_buf_2) at (699, 530), west arm, south end
 
-The solver's own logs give 3.97 mV on VDD and 4.08 mV on VSS as the worst drops.
+The solver's own logs give 2.68 mV on VDD and 2.73 mV on VSS as the worst drops.
 
 By region
 ---------
@@ -64,34 +64,34 @@ of the L above the keep-out and outside the zone. Each figure is the worst termi
      - VSS
      - where
    * - inner corner
-     - 0.367%
-     - ``clkbuf_3_7__f_clk_branch_000111_1_net`` (sg13g2_buf_16) at (1,004, 1,040)
-     - 0.351%
-     - ``clkbuf_leaf_20_u_core/u_cic/ring_clk`` (sg13g2_buf_16) at (814, 975)
+     - 0.238%
+     - ``clkdelay_6`` (sg13g2_buf_2) at (934, 972)
+     - 0.232%
+     - ``u_core/u_cic/ring[393]$_DFF_PN0_`` (sg13g2_sdfrbpq_1) at (807, 968)
    * - west arm, south end
-     - 0.414%
-     - ``clkbuf_3_6__f_clk_branch_000000_1_net`` (sg13g2_buf_16) at (762, 511)
-     - 0.425%
-     - ``clkbuf_0_clk_branch_000000_1_net`` (sg13g2_buf_16) at (700, 521)
+     - 0.279%
+     - ``clkdelay_69`` (sg13g2_buf_2) at (694, 526)
+     - 0.284%
+     - ``clkdelay_68`` (sg13g2_buf_2) at (699, 530)
    * - west arm, north part
-     - 0.365%
-     - ``clkdelay_21`` (sg13g2_buf_2) at (736, 986)
-     - 0.354%
-     - ``clkbuf_0_clk_branch_000101_1_net`` (sg13g2_buf_16) at (741, 991)
+     - 0.239%
+     - ``clkbuf_1_1__f_clk_branch_010000_1_net`` (sg13g2_buf_4) at (748, 971)
+     - 0.243%
+     - ``clk_trunk_start_1`` (sg13g2_buf_16) at (495, 1,134)
    * - north arm
-     - 0.374%
-     - ``clkbuf_0_clk_branch_100111_1_net`` (sg13g2_buf_16) at (2,151, 1,538)
-     - 0.266%
-     - ``clkbuf_3_1__f_clk_branch_111101_1_net`` (sg13g2_buf_16) at (1,835, 1,874)
+     - 0.097%
+     - ``clkdelay_32`` (sg13g2_buf_2) at (1,691, 1,803)
+     - 0.089%
+     - ``clk_branch_111111_1`` (sg13g2_buf_16) at (1,696, 1,800)
    * - AFE supply pins
-     - 0.276%
+     - 0.182%
      - ``u_afe`` (dre_afe) at (1,310, 361)
-     - 0.241%
+     - 0.156%
      - ``u_afe`` (dre_afe) at (1,290, 361)
    * - pad ring
-     - 0.034%
+     - 0.020%
      - ``pad_vss_0`` (sg13g2_IOPadVss) at (294, 1,509)
-     - 0.051%
+     - 0.031%
      - ``IO_FILL_IO_WEST_8_45`` (sg13g2_Filler200) at (304, 1,342)
 
 SRAM supply pins
@@ -110,55 +110,55 @@ is not in the model. Figures at 1.25x.
      - VSS!
      - stripes (VDD!, VDDARRAY!, VSS!)
    * - ``u_core/coef/macro``
-     - 0.353%
-     - 0.317%
-     - 0.364%
+     - 0.236%
+     - 0.213%
+     - 0.248%
      - 36 / 32 / 36
    * - ``u_core/hist0/macro``
-     - 0.332%
-     - 0.328%
-     - 0.325%
+     - 0.218%
+     - 0.216%
+     - 0.216%
      - 36 / 32 / 36
    * - ``u_core/hist1/macro``
-     - 0.294%
-     - 0.289%
-     - 0.273%
+     - 0.186%
+     - 0.183%
+     - 0.175%
      - 36 / 32 / 36
    * - ``u_core/hist2/macro``
-     - 0.352%
-     - 0.352%
-     - 0.362%
+     - 0.232%
+     - 0.232%
+     - 0.243%
      - 36 / 32 / 36
    * - ``u_core/hist3/macro``
-     - 0.322%
-     - 0.322%
-     - 0.311%
+     - 0.200%
+     - 0.200%
+     - 0.196%
      - 36 / 32 / 36
    * - ``u_core/look0/macro``
-     - 0.082%
-     - 0.057%
-     - 0.089%
+     - 0.036%
+     - 0.026%
+     - 0.037%
      - 52 / 48 / 52
    * - ``u_core/look1/macro``
-     - 0.153%
-     - 0.143%
-     - 0.096%
+     - 0.084%
+     - 0.079%
+     - 0.051%
      - 52 / 48 / 52
    * - ``u_core/look2/macro``
-     - 0.103%
-     - 0.078%
-     - 0.102%
+     - 0.039%
+     - 0.029%
+     - 0.036%
      - 52 / 48 / 52
    * - ``u_core/look3/macro``
-     - 0.208%
-     - 0.207%
-     - 0.199%
+     - 0.080%
+     - 0.080%
+     - 0.072%
      - 52 / 48 / 52
 
 Clock cells
 -----------
 
-The database holds 2,104 cells that drive a clock net: tree buffers, clock gates, muxes and
+The database holds 2,466 cells that drive a clock net: tree buffers, clock gates, muxes and
 inverters. The clock pads are left out, as their current is.
 
 .. list-table::
@@ -169,13 +169,13 @@ inverters. The clock pads are left out, as their current is.
      - limit
      - where
    * - VDD
-     - 0.414%
+     - 0.279%
      - 1.5%
-     - ``clkbuf_3_6__f_clk_branch_000000_1_net`` (sg13g2_buf_16) at (762, 511)
+     - ``clkdelay_69`` (sg13g2_buf_2) at (694, 526)
    * - VSS
-     - 0.425%
+     - 0.284%
      - 1.5%
-     - ``clkbuf_0_clk_branch_000000_1_net`` (sg13g2_buf_16) at (700, 521)
+     - ``clkdelay_68`` (sg13g2_buf_2) at (699, 530)
 
 Maps
 ----
@@ -200,8 +200,8 @@ The solve runs at the typical corner only. At another corner the drop is the typ
 ratio of grid resistance and the ratio of load current. The kit's ngspice model of parasitic
 aluminium resistance has TC1 = 0.00353 /K, so the grid is 1.36 times as resistive at 125 C and 0.77
 times at -40 C, and we take the vias alike. Switching current scales with the supply (1.08 / 1.2 at
-the slow corner, 1.32 / 1.2 at the fast one). The slow Liberty views give 0.063 mW of leakage for
-the cells and SRAMs in use at 125 C, against 0.014 mW at the typical corner, so leakage does not
+the slow corner, 1.32 / 1.2 at the fast one). The slow Liberty views give 0.057 mW of leakage for
+the cells and SRAMs in use at 125 C, against 0.012 mW at the typical corner, so leakage does not
 matter here.
 
 .. list-table::
@@ -217,16 +217,16 @@ matter here.
      - 1.36
      - 0.90
      - 1.22
-     - 0.506%
-     - 0.519%
+     - 0.341%
+     - 0.348%
    * - fast
      - 0.77
      - 1.10
      - 0.85
-     - 0.350%
-     - 0.359%
+     - 0.236%
+     - 0.240%
 
-The slow corner comes to 1.22 times the typical drop, still 3.9 times inside the 2.0% limit. The
+The slow corner comes to 1.22 times the typical drop, still 5.8 times inside the 2.0% limit. The
 fast corner draws more current through colder metal and drops less. These corner figures are
 estimates, not solves.
 
@@ -241,7 +241,7 @@ Left out and estimated
 - Dynamic drop. The load is the workload's average power, so current peaks at clock edges and the
   charge held in decoupling and well capacitance are not modelled.
 - The SRAMs' grids inside each macro, as above.
-- The AFE's digital supply current (0.0024 mW) comes from its abstract Liberty view, which is an
+- The AFE's digital supply current (0.0023 mW) comes from its abstract Liberty view, which is an
   estimate until the AFE has a characterized one.
 - Power, and so current, comes from typical-corner models only. The other corners are scaled from it
   as above.

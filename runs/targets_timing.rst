@@ -2,8 +2,8 @@ Interface timing
 ================
 
 This file is written by ``flow/targets_table.py`` (``make report_targets``) from the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 933c0d8ca31e) with the parasitics of its sign-off run in
-``build/signoff/dre_chip``, with the repository at commit d02c998. Edit the scripts, not
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 c657924617de) with the parasitics of its sign-off run in
+``build/signoff/dre_chip``, with the repository at commit f234a7c. Edit the scripts, not
 this file.
 
 Each mode is timed with its own SDC as sign-off times it: the kit Liberty of the corner, propagated
@@ -50,40 +50,40 @@ Results
      - ``shift`` setup, slow (ns)
      - ``shift`` hold, fast (ns)
    * - AFE inputs
-     - +77.062
-     - +81.506
+     - +77.070
+     - +81.536
      - not timed, ``u_afe/mclk`` at 0
      - not timed, ``u_afe/mclk`` at 0
    * - AFE outputs
-     - +77.011
-     - +81.327
+     - +77.050
+     - +81.322
      - not timed, ``u_afe/mclk`` at 0
      - not timed, ``u_afe/mclk`` at 0
    * - SPI inputs
-     - +1.000
-     - +25.229
-     - +27.027
-     - +0.287
+     - +1.173
+     - +25.113
+     - +27.348
+     - +0.149
    * - SPI output
-     - +18.805
-     - +2.265
-     - +21.670
-     - +2.709
+     - +18.731
+     - +2.282
+     - +21.432
+     - +2.781
    * - TDM outputs
-     - +6.383
-     - +36.749
-     - +1.207
-     - +22.728
+     - +6.367
+     - +36.711
+     - +1.132
+     - +22.714
    * - whole design (not judged)
-     - +0.379
-     - +0.058
-     - +1.207
-     - +0.058
+     - +0.408
+     - +0.054
+     - +1.132
+     - +0.054
    * - sign-off's ``slack``
-     - +0.379
-     - +0.058
-     - +1.207
-     - +0.058
+     - +0.408
+     - +0.054
+     - +1.132
+     - +0.054
    * - clock uncertainty
      - 0.220
      - 0.050
@@ -109,98 +109,98 @@ Worst endpoints
      - clocks
    * - ``func`` setup
      - AFE inputs
-     - +77.062
-     - ``u_core/u_afe_port/afe_enable[5]$_DFF_NN0_/Q``
-     - ``u_afe/enable[5]``
+     - +77.070
+     - ``u_core/u_afe_port/afe_enable[2]$_DFF_NN0_/Q``
+     - ``u_afe/enable[2]``
      - mod_clk to mod_clk
    * - ``func`` setup
      - AFE outputs
-     - +77.011
-     - ``u_afe/data_low[14]``
-     - ``u_core/u_afe_port/afe_word[30]$_DFF_NN0_/D``
+     - +77.050
+     - ``u_afe/data_high[13]``
+     - ``u_core/u_afe_port/afe_word[13]$_DFF_NN0_/D``
      - mod_clk to mod_clk
    * - ``func`` setup
      - SPI inputs
-     - +1.000
+     - +1.173
      - ``spi_mosi``
      - ``u_core/u_spi/rd_hold_addr[0]$_SDFFE_PN0P_/D``
      - spi_sclk to spi_sclk
    * - ``func`` setup
      - SPI output
-     - +18.805
+     - +18.731
      - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
      - ``spi_miso``
      - spi_sclk to spi_sclk
    * - ``func`` setup
      - TDM outputs
-     - +6.383
-     - ``u_core/u_tdm/tdm_ovl[1]$_DFFE_NN0P_/Q``
-     - ``tdm_ovl[1]``
+     - +6.367
+     - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
+     - ``tdm_data``
      - bclk to tdm_bclk
    * - ``func`` hold
      - AFE inputs
-     - +81.506
-     - ``u_core/u_afe_port/afe_enable[1]$_DFF_NN0_/Q``
-     - ``u_afe/enable[1]``
+     - +81.536
+     - ``u_core/u_afe_port/afe_enable[3]$_DFF_NN0_/Q``
+     - ``u_afe/enable[3]``
      - mod_clk to mod_clk
    * - ``func`` hold
      - AFE outputs
-     - +81.327
-     - ``u_afe/data_low[2]``
-     - ``u_core/u_afe_port/afe_word[18]$_DFF_NN0_/D``
+     - +81.322
+     - ``u_afe/data_high[6]``
+     - ``u_core/u_afe_port/afe_word[6]$_DFF_NN0_/D``
      - mod_clk to mod_clk
    * - ``func`` hold
      - SPI inputs
-     - +25.229
+     - +25.113
      - ``spi_cs_n``
      - ``u_core/u_spi/spi_miso$_DFF_PN0_/RESET_B``
      - spi_sclk to spi_sclk
    * - ``func`` hold
      - SPI output
-     - +2.265
+     - +2.282
      - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
      - ``spi_miso``
      - spi_sclk to spi_sclk
    * - ``func`` hold
      - TDM outputs
-     - +36.749
-     - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
-     - ``tdm_data``
+     - +36.711
+     - ``u_core/u_tdm/tdm_fsync$_DFF_NN0_/Q``
+     - ``tdm_fsync``
      - bclk to tdm_bclk
    * - ``shift`` setup
      - SPI inputs
-     - +27.027
+     - +27.348
      - ``spi_mosi``
      - ``u_core/u_spi/rd_hold_addr[0]$_SDFFE_PN0P_/D``
      - clk to clk
    * - ``shift`` setup
      - SPI output
-     - +21.670
+     - +21.432
      - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
      - ``spi_miso``
      - clk to clk
    * - ``shift`` setup
      - TDM outputs
-     - +1.207
-     - ``u_core/u_tdm/tdm_ovl[1]$_DFFE_NN0P_/Q``
-     - ``tdm_ovl[1]``
+     - +1.132
+     - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
+     - ``tdm_data``
      - clk to clk
    * - ``shift`` hold
      - SPI inputs
-     - +0.287
+     - +0.149
      - ``spi_mosi``
      - ``u_core/u_spi/shift_in[0]$_DFF_PN0_/D``
      - clk to clk
    * - ``shift`` hold
      - SPI output
-     - +2.709
+     - +2.781
      - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
      - ``spi_miso``
      - clk to clk
    * - ``shift`` hold
      - TDM outputs
-     - +22.728
-     - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
-     - ``tdm_data``
+     - +22.714
+     - ``u_core/u_tdm/tdm_fsync$_DFF_NN0_/Q``
+     - ``tdm_fsync``
      - clk to clk
 
