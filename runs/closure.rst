@@ -632,6 +632,35 @@ Figures of this run (sign-off's own unless stated):
      - not run
      - pass: four planted faults reported, 43 s
 
+The run's own reports (``make -k`` of the sixteen, 3,936 s, slowed by the
+fixed database's sign-off beside them) all passed but ``report_ir_fault``
+(above):
+
+* ``report_ir``: VDD 0.279% and VSS 0.284% at 1.25x, clock cells the same;
+  PASS.
+* ``report_clocks_final``: skew 0.347 ns, insertion 2.812 ns, SRAM offsets
+  0.242 to 0.413 ns; PASS.
+* ``scan_sim_final``: SCAN PASS, chains of 1,940, 1,939, 1,939 and 1,939
+  flops.
+* ``ir_report`` and ``ir_report_fault``: pass (``runs/ir_report.rst``).
+* ``sta_ir``: PASS. ``func``: setup +0.249 ns with the late cell derate
+  x1.0212 (+0.408 without), hold +0.045 ns with x1.0167 (+0.054 without);
+  ``shift``: setup +0.957 ns (+1.132), hold +0.045 ns (+0.054).
+* ``unit_power``: typical / slow / fast 25.804 / 20.879 / 32.225 mW, +1.11%
+  against sign-off; PASS. Clock tree 10.455 / 8.194 / 13.251, CIC 3.709 /
+  3.155 / 4.542, FIR lane 3.709 / 2.999 / 4.622, FIR control 2.289 / 1.858 /
+  2.798, FIR SRAMs 1.522 / 1.286 / 1.992, LMS 1.097 / 0.910 / 1.359, pads
+  1.798 / 1.478 / 2.158, SPI and registers 0.451 / 0.361 / 0.548 mW.
+* ``check_views``: PASS, 14 of 14 loads clean. ``report_targets``: PASS in
+  both modes (``runs/targets_timing.rst``).
+* ``gating_compare``: PASS, 12 runs. ``gating_fault``: the comparison fails,
+  as it must.
+* ``clock_power_final`` (typical, sign-off extraction, gated branches scaled
+  by their gates' open shares): 11.432 mW for the 2,464 clock cells (703
+  ``buf_16`` 6.633 mW, 1,236 ``buf_4`` 2.523 mW, 32 ``buf_8`` 0.067 mW, 386
+  ``buf_2`` delay cells 1.751 mW, 50 gates 0.361 mW); flip-flops on ``clk``
+  4.231 mW and behind gates 1.846 mW at their clock pins.
+
 The ECO log shows the annotation asked for in step 5 of the job: the
 extraction ahead of the first session finds 63 unannotated drivers, and all
 that it names are pad-side port nets (``5_4_eco_slow.log``); the tree
