@@ -769,8 +769,10 @@ connects itself, and the tree builder builds the rest.
   of the tree builder's buffers below each tap net, so that the gates hung
   on the tap nets stay where they are. Then come the divided clocks, the test
   inputs of the clock muxes, and each SRAM clock gate, hung on a branch net
-  where its SRAM sees ``clk`` 0.35 ns early at placement
-  (``SRAM_CLOCK_OFFSET``). A last pass raises the size of any leaf driver
+  where its SRAM sees ``clk`` 0.3 ns early at placement
+  (``SRAM_CLOCK_OFFSET``; 0.35 ns up to the first release 1.2 run, lowered
+  once the unloaded buffers went, since their removal raised the offsets at
+  the tree to 0.44 ns). A last pass raises the size of any leaf driver
   that the hung gates pushed over the slew goal, ahead of the delay buffers
   that set the SRAM offsets.
 
@@ -854,8 +856,16 @@ the tree builder's), and 62 pad-side port nets, which have no wire. No net
 with a load lacks parasitics, so the repairs did not work on incomplete
 parasitics, and the slotting, which changes only supply straps, was not the
 cause. The unloaded cells still switch, and ``flow/post_cts.tcl`` now removes
-them after the tree builder and after the balancing (a commit after the
-release 1.2 run, which still holds them).
+them after the tree builder and after the balancing. In the second release
+1.2 run the first ECO extraction finds 63 unannotated drivers, all of them
+pad-side port nets.
+
+Each session routes the changed nets, connects again and routes any net that
+incremental global routing left without a guide, repairs antennas, and routes
+again after every diode that ``repair_antennas`` inserts: a diode takes the
+wires off its net, and ``check_antennas`` then reads that net clean since it
+has no wire (the second release 1.2 run lost one net so). A net still without
+wires at the end stops the stage.
 
 #. Slow corner, functional SDC: slew and capacitance, setup, hold.
 #. Fast corner, ``shift.sdc``: slew and capacitance, hold. Nets driven by
