@@ -679,7 +679,40 @@ session is the second run's. The session's log shows the fix at work::
     eco: 1 diodes inserted, 0 antenna violations, 1 nets without wires
     eco: 0 nets without wires
 
-Sign-off of the fixed database, when this was written: 25 checks passed, among
-them ``parasitics`` (3 of 3) and ``electrical`` (19 of 19); ``routing`` was
-open on its ``tool:`` row only (5 of 6, no net open); ``lvs``, ``drc`` and
-the own reports were still running.
+Sign-off of the fixed database (``make signoff_run``, 4,563 s, ``drc``
+4,555 s): **SIGNOFF FAIL** on ``record`` alone, with ``routing`` open on its
+``tool:`` row only. 28 checks passed, among them ``routing``'s ``opens`` (no
+net open), ``parasitics`` (3 of 3), ``electrical`` (19 of 19), ``lvs`` (28
+of 28), ``drc`` (863 KLayout rules and density, 0 markers), ``slack`` (42 of
+42) and ``goals``::
+
+    FAIL  record  fail cell_area_um2: 8.3411e+05, recorded as 8.592e+05 (within 1.72e+04)
+                  fail power_mw: 25.52, recorded as 26.624 (within 0.532)
+    SIGNOFF FAIL dre_chip (not signed off): 28 passed; failed: record; open: routing
+
+``record`` compared with the ``runs/signoff.csv`` of that clone, which still
+held the first run's power and release 1.1's cell area. The csv now in the
+repository was written by ``signoff run --only
+bench,placement,slack,power,routing,exceptions,size --record`` on this same
+database, so it holds these figures; no run has yet compared against it.
+
+Figures of the fixed database: power 25.520 mW (clock 10.456 mW in
+sign-off's split), setup +0.408 ns (``func``, slow) and +1.132 ns
+(``shift``, slow), hold +0.054 ns (fast, both modes), cell area 834,107 um2,
+wire 2.534 m, IR 0.223% (VDD) and 0.227% (VSS) at 1x, clock-pin slew 100.6
+ps; the same as the second run's to the figures shown, apart from wire
+length (2.533 m there).
+
+Its own reports (``make -k -j 6`` of the sixteen, 650 s, at commit
+``acc10af``, whose only flow change against ``4f9512c`` is
+``flow/report_ir.tcl``) all passed: ``report_ir`` 0.279% / 0.284% at 1.25x
+with the clock cells the same, and ``report_ir_fault`` now fails the planted
+1.625% as it must; ``report_clocks_final`` skew 0.347 ns, insertion 2.812 ns,
+SRAM offsets 0.242 to 0.413 ns; ``scan_sim_final`` four chains of 1,940,
+1,939, 1,939 and 1,939 flops; ``ir_report`` and its four planted faults;
+``sta_ir`` ``func`` setup +0.249 ns (x1.0212) and hold +0.045 ns (x1.0167),
+``shift`` setup +0.957 ns and hold +0.045 ns; ``unit_power`` 25.80 / 20.88 /
+32.23 mW at typical / slow / fast (+1.11% against sign-off);
+``check_views`` 14 of 14; ``report_targets`` both modes;
+``gating_compare`` 12 runs and ``gating_fault``; ``clock_power_final``.
+``runs/ir_report.rst`` and ``runs/targets_timing.rst`` are its records.

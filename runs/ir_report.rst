@@ -3,8 +3,8 @@ Static IR drop at the power-virus load
 
 This file is written by ``flow/ir_report.py`` (``make ir_report``) from the sign-off solve in
 ``build/signoff/dre_chip/ir`` and the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 c657924617de, the one that
-sign-off ran on), with the repository at commit f234a7c. Edit the script, not this file.
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 b8d0d3616b6a, the one that
+sign-off ran on), with the repository at commit acc10af. Edit the script, not this file.
 
 The solve
 ---------
