@@ -33,10 +33,12 @@ since nothing failed under it any more; and `record` failed on a stale
 on any open net (commit `4f9512c`), the pending row is gone, and the csv is
 recorded afresh. With the fix, the ECO's last session was run again on a
 copy of that run's build (not a fresh clone), and signoff judged the result
-(`runs/closure.rst`, "The fixed database"): when this was written,
-`parasitics`, `electrical` (19 of 19) and every other check that had ended
-passed, `routing` was open on its `tool:` row only, and `lvs` and `drc` were
-still running.
+(`runs/closure.rst`, "The fixed database"): **SIGNOFF FAIL on `record`
+alone**, against the stale csv of that clone, with `routing` open on its
+`tool:` row only; 28 checks passed, LVS 28 of 28 and DRC among them, and all
+sixteen own reports passed. The csv in the repository was recorded from that
+database. A fresh-clone `make signoff` at this commit is the run that should
+give SIGNOFF OPEN on the `tool:` row only; it has not been run.
 
 Under the power virus the chip takes 25.5 mW at the typical corner against
 51.8 mW in release 1.1, inside the project's goal of 36 mW and its aim of 30
@@ -73,10 +75,10 @@ first run (`a215dd7`) are kept in `runs/closure.rst`.
 | clock buffers | | 700 `buf_16`, 32 `buf_8`, 1,236 `buf_4`, 386 `buf_2` delay cells, no dummy load (release 1.1: 1,843 `buf_16`, 217 `buf_2`) | signoff `power/instances.tsv` |
 | clock-pin slew, typical | 150 ps | 100.6 ps (signoff `clocks`, 19 of 19) | signoff `clocks` |
 | static IR drop VDD / VSS, 1.25x | 2% at 1.25x | VDD 0.223% (2.68 mV) at 1x, 0.279% at 1.25x; VSS 0.227% (2.73 mV), 0.284% | signoff `ir`; `make report_ir` |
-| IR drop at clock buffers and gates | 1.5% at 1.25x | 0.279% (VDD), 0.284% (VSS), by `flow/report_ir.tcl` of `acc10af` on the run's solve; the run's own `report_ir_fault` failed, which found the clock cells below the gates left out before that fix | `make report_ir`, `make report_ir_fault` |
-| LVS | clean | 27 of 28: `opens` fails on the one net without wires | signoff `lvs` |
-| DRC with density, seal ring and fill | clean | pass: 0 markers outside the black boxes (5,137 s) | signoff `drc` |
-| routing | Metal2 to Metal5, clean | 4 of 6: the open net, and the 43 bond-pad ports on TopMetal2 (the `tool:` row); 0 router violations | signoff `routing` |
+| IR drop at clock buffers and gates | 1.5% at 1.25x | 0.279% (VDD), 0.284% (VSS); the run's own `report_ir_fault` failed, which found the clock cells below the gates left out of the figure; with that fixed (`acc10af`) the same figures, and the fault target passes on the fixed database | `make report_ir`, `make report_ir_fault` |
+| LVS | clean | 27 of 28: `opens` fails on the one net without wires; 28 of 28 on the fixed database | signoff `lvs` |
+| DRC with density, seal ring and fill | clean | pass: 0 markers outside the black boxes (5,137 s; fixed database 4,555 s, 0 markers) | signoff `drc` |
+| routing | Metal2 to Metal5, clean | 4 of 6: the open net, and the 43 bond-pad ports on TopMetal2 (the `tool:` row); 0 router violations. Fixed database: 5 of 6, the `tool:` row only | signoff `routing` |
 | scan | four equal chains | pass: chains of 1,940, 1,939, 1,939 and 1,939 flops | `make scan_sim_final` |
 | memory BIST on the final netlist | nine SRAMs pass, a planted cell is reported | pass (`runs/bist_final.rst`, by hand beside the sign-off stage) | `make bist_final` |
 | bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 98.96% lines, 95.65% branches; 26 of 30 and 17 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
@@ -124,7 +126,9 @@ once in their tools by `make check_views` (`runs/views_load.rst` holds release 1
 Open items:
 
 - A clean `make signoff` of release 1.2 from a fresh clone with the ECO fix:
-  not run yet (a run takes about 3 h 45 min here).
+  not run yet (the second run took 4 h 40 min with other runs beside it).
+- The ECO's new stop on a net left without wires has not been seen to fire;
+  the procedure it uses found the one open net in the fixed session's log.
 - `routing` `top_layer` (pending, `tool:`): signoff counts the 43 bond-pad
   openings on TopMetal2 as signal nets above Metal5. No signal wire or guide
   runs above Metal5 (`check_floorplan` item `routing_above_metal5` stands in).
