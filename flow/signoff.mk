@@ -75,3 +75,12 @@ clock_power_final:
 	grep -q "^clock_power: DONE" $(CLOCK_POWER_DIR)/clock_power.log && [ $$status -eq 0 ] || exit 1
 	$(PYTHON) $(FLOW_MK_DIR)/clock_power.py $(CLOCK_POWER_DIR)/clock_power.tsv --title "6_final.odb, typical, sign-off extraction" \
 	  | tee $(CLOCK_POWER_DIR)/clock_power.txt
+
+# The ECO's stop on nets left without wires, seen to fire: flow/eco_open_fault.tcl takes the
+# check from flow/eco.tcl, passes the finished database, and stops on one net planted open.
+.PHONY: eco_open_fault
+eco_open_fault:
+	mkdir -p build/signoff
+	ODB_FILE=$(FINAL_ODB) openroad -no_init -exit -threads 1 $(FLOW_MK_DIR)/eco_open_fault.tcl \
+	  > build/signoff/eco_open_fault.log 2>&1; status=$$?; grep "^eco_open_fault:" build/signoff/eco_open_fault.log; \
+	[ $$status -eq 0 ] && grep -q "^eco_open_fault: PASS" build/signoff/eco_open_fault.log
