@@ -202,6 +202,7 @@ module (`$PYTHON_EXE`), Netgen, and Python 3.11 (standard library only).
 | `make bist_final` | gate-level BIST on the final netlist, and a second run with a planted SRAM fault (`runs/bist_final.rst`) |
 | `make gating_compare`, `make gating_fault` | every variable of the chip against release 1.1's RTL over the twelve bench runs, so that the clock gates change no register's value; the fault target drops a clear term from one gate and expects the comparison to fail |
 | `make clock_power_final` | power of each clock cell and clock pin on the final database, each gated branch scaled by its gate's open share under the workload (`flow/clock_power.tcl`, `runs/clock_power.rst`) |
+| `make eco_open_fault` | the ECO's stop on nets left without wires, taken from `flow/eco.tcl`: passes the finished database and stops on one net planted open (`runs/eco_open_fault.rst`) |
 | `make signoff` | everything from a clean checkout: flow, ECO, GDS, views, the whole sign-off run and the own reports, with stage times in `build/signoff/times.txt` |
 | `make` | the flow, ECO, finished GDS and hand-off views |
 
