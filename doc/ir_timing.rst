@@ -11,8 +11,9 @@ times the power-virus power and from the kit's own Liberty at two supplies.
 that results. The derivation below was made on the drops of the first pass
 (commit ``f59ae4f``, 9.72 mV in all). Release 1.0's drops (4.96 mV on VDD
 and 5.10 mV on VSS, 10.05 mV) gave 1.0319 at the slow corner and 1.0252 at
-the fast one by the same method, and release 1.1's (4.97 and 5.10 mV, 10.06
-mV) give 1.0320 and 1.0252, which ``make sta_ir`` applies
+the fast one by the same method, release 1.1's (4.97 and 5.10 mV, 10.06
+mV) 1.0320 and 1.0252, and release 1.2's (3.35 and 3.41 mV, 6.76 mV, at half
+the power) give 1.0212 and 1.0167, which ``make sta_ir`` applies
 (``runs/ir_timing.rst``).
 
 Supply drop
@@ -235,7 +236,9 @@ paths:
   (``flow/eco_long.tcl``, step ``long``).
 * The SRAM clock offset rose from 0.3 ns to 0.35 ns at placement, which every
   SRAM read path gains and the SRAM input hold too; the SRAM input setup
-  keeps more than 2 ns.
+  keeps more than 2 ns. Release 1.2 sets it back to 0.3 ns, since its tree
+  without unloaded buffers put the SRAMs up to 0.44 ns early at 0.35
+  (``doc/physical.rst``); its SRAM read paths keep +0.250 ns with the factor.
 
 Limits of the method
 --------------------
@@ -248,8 +251,9 @@ Limits of the method
   not have.
 * The drop comes from a typical-corner solve. ``runs/ir_report.rst``
   estimates the slow corner at 1.22 times the typical drop, because the metal
-  is hotter and the current lower. That gives ``dV`` = 11.86 mV and a slow
-  factor of 1.0380.
+  is hotter and the current lower. On release 1.1's drops that gives
+  ``dV`` = 11.86 mV and a slow factor of 1.0380; on release 1.2's, 8.25 mV
+  and about 1.026 (from the formula above, not run through ``make sta_ir``).
 * Setup at the typical and fast corners and hold at the slow and typical
   corners are not run. Each has more margin for its check than the corner
   that is run.

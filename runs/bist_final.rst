@@ -2,11 +2,12 @@ Memory BIST on the final netlist
 ================================
 
 The memory BIST ran on the routed, post-ECO netlist of the release 1.2 run
-(``runs/closure.rst``, fresh clone at commit ``f234a7c``,
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.v``, 62 masters, with
-the 28 clock gates of release 1.2) with ``make bist_final``
-(``tests/bist/bist.mk``), 20 min 36 s in all, by hand beside that run's
-sign-off stage. The same target on the release 1.1 netlist (commit
+(``runs/closure.rst``, "Release 1.2: the release run", fresh clone at commit
+``1e4f428``, ``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.v``, 62
+masters, with the 28 clock gates of release 1.2) with ``make bist_final``
+(``tests/bist/bist.mk``), 13 min 27 s in all, run on its own beside that run's
+sign-off stage. The same target on the netlist of the second release 1.2
+run (commit ``f234a7c``, 20 min 36 s), on the release 1.1 netlist (commit
 ``1932586``, 12 min 10 s) and on the release 1.0 netlist (commit
 ``3258fdf``) gave the same lines.
 The target builds one Verilator simulation on 2 threads and runs it twice,

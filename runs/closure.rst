@@ -716,3 +716,240 @@ SRAM offsets 0.242 to 0.413 ns; ``scan_sim_final`` four chains of 1,940,
 ``check_views`` 14 of 14; ``report_targets`` both modes;
 ``gating_compare`` 12 runs and ``gating_fault``; ``clock_power_final``.
 ``runs/ir_report.rst`` and ``runs/targets_timing.rst`` are its records.
+
+Release 1.2: the release run
+----------------------------
+
+The release run: ``make signoff`` in a fresh clone with an empty ``build/``
+and the lock beside it, at commit ``1e4f428`` (the design files of
+``f234a7c`` with the ECO fix of ``4f9512c``; later commits before it change
+records, documents, ``signoff/pending``, ``runs/signoff.csv``, the own check
+``flow/report_ir.tcl`` and the own reports' parallelism), 14 threads, started
+at 22:03 on 2026-12-21, nothing else heavy beside it. ``make signoff``
+exited with 0 after 9,989 s (2 h 46 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (``build/signoff/times.txt``)
+     - time
+   * - ``make eco`` (synthesis to routing, three ECO sessions, finish)
+     - 6,045 s
+   * - ``make gds``
+     - 150 s
+   * - ``make views``
+     - 181 s
+   * - ``make signoff_run`` (``signoff run -j 14``)
+     - 3,052 s (drc 3,044 s, lvs 1,259 s)
+   * - own reports (``make -k -j 6``, the sixteen)
+     - 561 s
+
+Verdict: **SIGNOFF OPEN**, 29 checks passed, ``routing`` open on its
+``tool:`` row only; ``record`` passed against the csv recorded from the fixed
+database (17 of 17 figures within their bands). Every own report passed.
+
+::
+
+    OPEN  routing      5 of 6 items passed, 454 s
+            fail top_layer: 43 nets above Metal5: afe_avdd[0] on TopMetal2 at 1330.000 105.000 um, ... [open: tool: ...]
+    PASS  lvs          28 of 28 items passed, 1258 s
+    PASS  drc          3 of 3 items passed, 3044 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN dre_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+The checks that passed: lock, design, size, bench (16 of 16), structure,
+placement, antenna, parasitics (3 of 3), electrical (19 of 19), corners,
+slack (42 of 42), crossings, grid, equiv, coverage, exceptions, sdc,
+clocks (19 of 19), constrained, macros, gatesim (24 of 24), power, mutants,
+rtl, ir, lvs (28 of 28), drc (863 KLayout rules and density, 0 markers),
+goals, record.
+
+The ECO log shows the annotation and the open-net stop at work. The
+extraction ahead of the first session finds 63 unannotated drivers, all
+pad-side port nets (``5_4_eco_slow.log``); each of the three repair sessions
+inserted antenna diodes (3, 7 and 2), found 12, 15 and 15 nets without wires
+after ``repair_antennas``, routed them, and ended with
+``eco: 0 nets without wires``. Because the earlier sessions now route after
+their diodes too, this database differs a little from the fixed one (cell
+area 834,138 against 834,107 um2, setup +0.40843 against +0.40794 ns, hold
++0.05414 against +0.05443 ns).
+
+Release 1.1 against release 1.2. Release 1.1 is commit ``7add818``, run at
+``1932586`` and signed off at ``d02c998`` (section "Release 1.1: closure at
+the IR drop"); its per-unit figures are from its ``runs/power_by_unit.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - verdict
+     - SIGNOFF OPEN, ``tool:`` row only
+     - SIGNOFF OPEN, ``tool:`` row only
+   * - power, typical (sign-off ``power_mw``; goal at most 36 mW)
+     - 51.824 mW
+     - 25.520 mW (-50.8%)
+   * - clock power in sign-off's split
+     - not recorded
+     - 10.456 mW
+   * - power by ``make unit_power``, typical / slow / fast
+     - 52.330 / 41.811 / 65.316 mW
+     - 25.804 / 20.879 / 32.225 mW
+   * - clock tree
+     - 26.149 / 20.407 / 33.415
+     - 10.456 / 8.195 / 13.252
+   * - CIC
+     - 3.747 / 3.198 / 4.569
+     - 3.709 / 3.155 / 4.542
+   * - FIR lane
+     - 4.016 / 3.250 / 4.980
+     - 3.709 / 2.999 / 4.622
+   * - FIR control
+     - 3.366 / 2.729 / 4.069
+     - 2.289 / 1.857 / 2.798
+   * - FIR SRAMs
+     - 1.519 / 1.284 / 1.988
+     - 1.522 / 1.286 / 1.992
+   * - LMS
+     - 4.284 / 3.468 / 5.177
+     - 1.097 / 0.910 / 1.359
+   * - look-ahead
+     - 1.301 / 1.047 / 1.559
+     - 0.086 / 0.072 / 0.106
+   * - crossfade
+     - 2.087 / 1.676 / 2.509
+     - 0.176 / 0.143 / 0.216
+   * - TDM
+     - 0.653 / 0.524 / 0.785
+     - 0.037 / 0.030 / 0.047
+   * - SPI and registers
+     - 1.685 / 1.353 / 2.027
+     - 0.451 / 0.361 / 0.548
+   * - BIST
+     - 1.359 / 1.093 / 1.629
+     - 0.115 / 0.095 / 0.140
+   * - pads
+     - 1.798 / 1.478 / 2.158
+     - 1.798 / 1.478 / 2.158
+   * - clocks and resets, AFE port and macro, look-ahead SRAMs, other
+     - 0.364 / 0.303 / 0.451
+     - 0.359 / 0.298 / 0.446
+   * - clock buffers by size (sign-off ``power/instances.tsv``)
+     - 1,843 ``buf_16``, 217 ``buf_2`` delay cells
+     - 700 ``buf_16``, 32 ``buf_8``, 1,236 ``buf_4``, 386 ``buf_2`` delay
+       cells, no dummy load
+   * - clock gates
+     - 22
+     - 50 (28 new)
+   * - stages from the pad (``flow/report_clocks.tcl``)
+     - 13 to 16
+     - 11 to 17 (north arm 11 to 17, west arm 13 to 17)
+   * - clk skew / insertion, slow, final database
+     - 0.502 / 2.951 ns
+     - 0.347 / 2.812 ns
+   * - SRAM clock offsets (limit 0.5 ns)
+     - 0.336 to 0.499 ns
+     - 0.241 (``hist2``) to 0.413 ns (``hist0``)
+   * - clock-pin slew, typical (limit 150 ps)
+     - 100.6 ps
+     - 100.6 ps
+   * - IR VDD / VSS at 1x (signoff ``ir``)
+     - 0.331% / 0.340%
+     - 0.223% / 0.227%
+   * - IR VDD / VSS at 1.25x, clock cells (``make report_ir``)
+     - 0.414% / 0.425%, 0.425%
+     - 0.279% / 0.284%, 0.284% (2,466 clock cells)
+   * - setup WNS ``func`` slow / typ / fast
+     - +0.379 / +2.485 / +3.288 ns
+     - +0.408 / +2.578 / +3.346 ns
+   * - setup WNS ``shift`` slow / typ / fast
+     - +1.207 / +4.494 / +6.201 ns
+     - +1.132 / +4.458 / +6.188 ns
+   * - hold WNS ``func`` slow / typ / fast
+     - +0.127 / +0.105 / +0.058 ns
+     - +0.199 / +0.127 / +0.054 ns
+   * - hold WNS ``shift`` slow / typ / fast
+     - +0.127 / +0.105 / +0.058 ns
+     - +0.199 / +0.127 / +0.054 ns
+   * - TNS, every mode and corner, setup and hold
+     - 0
+     - 0 (no endpoint negative; ``check_views`` sessions print setup TNS
+       0.000 at each)
+   * - ``sta_ir``: factor slow / fast
+     - 1.0320 / 1.0252 (10.06 mV)
+     - 1.0212 / 1.0167 (6.76 mV)
+   * - ``sta_ir``: ``func`` setup slow, hold fast
+     - +0.134, +0.050 ns
+     - +0.250, +0.045 ns
+   * - ``sta_ir``: ``shift`` setup slow, hold fast
+     - +0.946, +0.050 ns
+     - +0.957, +0.045 ns
+   * - cells: logic / placed standard cells, cell area
+     - 41,785 placed, 866,151 um2
+     - 31,518 logic, 42,121 placed, 834,138 um2
+   * - L utilization (``make util_l`` on the final database)
+     - 53.7%
+     - 52.5%
+   * - signal wire, vias
+     - 2.53 m
+     - 2.534 m, 323,357
+   * - DRC, LVS, routing
+     - 0 markers, 28 of 28, 0 violations and 0 opens
+     - 0 markers, 28 of 28, 0 violations and 0 opens
+   * - scan chains (``make scan_sim_final``)
+     - 4 x 1,939
+     - 1,940, 1,939, 1,939, 1,939, shift simulation pass
+   * - mutants, all / control
+     - 27 of 30, 16 of 20
+     - 26 of 30, 17 of 20
+   * - coverage, lines / branches
+     - 3 of 3 items (percentages not in its record)
+     - 98.96% / 95.65%
+
+Release 1.1's IR at 1x is its 1.25x figure divided by 1.25. TNS is given as
+0 where the worst slack is positive, since then no endpoint adds to it.
+
+Own reports of the run (``make -k -j 6``, 561 s), all PASS:
+
+* ``report_ir``: VDD 2.68 mV (0.223%) at 1x, 0.279% at 1.25x; VSS 2.73 mV
+  (0.227%), 0.284%; clock cells the same at ``clkdelay_69`` and
+  ``clkdelay_68``; ``report_ir_fault`` fails the planted 1.625% as it must.
+* ``report_clocks_final``: skew 0.347 ns, insertion 2.812 ns, SRAM offsets
+  0.241 to 0.413 ns.
+* ``scan_sim_final``: SCAN PASS, chains of 1,940, 1,939, 1,939 and 1,939
+  flops, 1,956 bits each.
+* ``ir_report`` and ``ir_report_fault``: pass, its four planted faults fail
+  (``runs/ir_report.rst``, maps ``runs/ir_vdd.png`` and ``runs/ir_vss.png``).
+* ``sta_ir``: as in the table (``runs/ir_timing.rst``).
+* ``unit_power``: 25.804 / 20.879 / 32.225 mW, +1.11% against sign-off
+  (``runs/power_by_unit.rst``).
+* ``unit_picture``: ``runs/unit_picture.png``.
+* ``check_views``: 14 of 14 loads clean (``runs/views_load.rst``).
+* ``report_targets``: both modes (``runs/targets_timing.rst``).
+* ``gating_compare``: 12 runs; ``gating_fault`` fails as it must.
+* ``clock_power_final``: 11.432 mW for the 2,464 clock cells (703
+  ``buf_16`` 6.633 mW, 1,236 ``buf_4`` 2.524 mW, 32 ``buf_8`` 0.067 mW, 386
+  ``buf_2`` delay cells 1.751 mW, 50 gates 0.361 mW); flip-flops on ``clk``
+  4.231 mW and behind gates 1.846 mW at their clock pins; SRAM clock pins
+  3.442 mW.
+
+Run outside ``make signoff`` in the same build, beside or after the sign-off stage:
+``make bist_final`` (nine SRAMs pass, planted ``look2`` cell reported, 807 s;
+``runs/bist_final.rst``), ``make check_views_fault`` (four planted faults,
+each reported, 28 s), ``make unit_power_fault`` (fails as it must, +5.4%
+against 24.49 mW), ``make util_l`` on the final database (52.5%), ``make
+routed_picture`` (``runs/routed_final.png``), and from the repository's head
+``make eco_open_fault`` on this database (``runs/eco_open_fault.rst``).
+
+Left open
+~~~~~~~~~
+
+* ``routing`` ``top_layer``: the ``tool:`` row; tried again on the fixed
+  database with signoff 1.6d (``signoff run --only routing``), the same 43
+  bond-pad ports.
+* The tightest margins are hold: +0.054 ns at the fast corner (``coef`` data
+  input from the register file), +0.045 ns with the IR derate.
+* Mutant survivors 109 (the locked bench's BIST restart gap) and 21 (an
+  unused extra gate opening), as in ``doc/design_review.rst``.

@@ -22,6 +22,14 @@ fresh clone at ``f234a7c`` with the last ECO session run again under
     eco_open_fault: planted open net stops the stage: eco: 1 nets left without wires: u_core/u_cic/net13152
     eco_open_fault: PASS
 
+The same target on the release run's database (fresh clone at commit
+``1e4f428``, ``runs/closure.rst``, "Release 1.2: the release run"), from
+this repository with ``FINAL_ODB`` pointed at it, gave the same four lines.
+That run's ECO log shows the stop's procedure at work in each of its three
+repair sessions: 3, 7 and 2 diodes inserted, 12, 15 and 15 nets left without
+wires after ``repair_antennas``, and ``eco: 0 nets without wires`` after the
+routing that followed.
+
 The test itself was seen to fail on a bad input: with the stop's condition in
 a scratch copy of ``flow/eco.tcl`` replaced by ``if {0}``, the same run
 gave::

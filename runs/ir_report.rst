@@ -3,8 +3,8 @@ Static IR drop at the power-virus load
 
 This file is written by ``flow/ir_report.py`` (``make ir_report``) from the sign-off solve in
 ``build/signoff/dre_chip/ir`` and the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 b8d0d3616b6a, the one that
-sign-off ran on), with the repository at commit acc10af. Edit the script, not this file.
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 013a9bfa41a6, the one that
+sign-off ran on), with the repository at commit 1e4f428. Edit the script, not this file.
 
 The solve
 ---------
@@ -32,13 +32,13 @@ same rails. Where a filler and a cell that draws current drop the same, the cell
      - limit
      - where
    * - VDD
-     - 149,902
+     - 149,906
      - 2.68 mV (0.223%)
      - 3.35 mV (0.279%)
      - 2.0%
      - ``clkdelay_69`` (sg13g2_buf_2) at (694, 526), west arm, south end
    * - VSS
-     - 149,893
+     - 149,897
      - 2.73 mV (0.227%)
      - 3.41 mV (0.284%)
      - 2.0%

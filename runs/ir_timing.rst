@@ -1,31 +1,36 @@
 Timing at the power-virus load
 ==============================
 
-This run times the final database of the release 1.1 run
-(``runs/closure.rst``, ``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb``)
-with the worst static drop of each rail at 1.25 times the power-virus power
-applied as a late cell derate, on top of the 5% on-chip variation of the mode
-SDCs. ``doc/ir_timing.rst`` derives the derate. The drops come from sign-off's
+This run times the final database of the release 1.2 run (fresh clone at
+commit ``1e4f428``, ``runs/closure.rst``, "Release 1.2: the release run",
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb``) with the worst
+static drop of each rail at 1.25 times the power-virus power applied as a late
+cell derate, on top of the 5% on-chip variation of the mode SDCs.
+``doc/ir_timing.rst`` derives the derate. The drops come from sign-off's
 ``ir`` solve of the same database, whose report is ``runs/ir_report.rst``.
 ``make sta_ir`` ran as one of the own reports of ``make signoff``.
 
 Verdict: **pass**. Every mode keeps positive slack with the derate: setup at
-the slow corner +0.134 ns (``func``) and +0.946 ns (``shift``), hold at the
-fast corner +0.050 ns in both modes.
+the slow corner +0.250 ns (``func``) and +0.957 ns (``shift``), hold at the
+fast corner +0.045 ns in both modes.
 
 Derate
 ------
 
 ::
 
-    ir_derate: supply drop 4.97 mV (VDD) + 5.10 mV (VSS) = 10.06 mV
-    ir_derate: slow late cell factor 1.0320
-    ir_derate: fast late cell factor 1.0252
+    ir_derate: supply drop 3.35 mV (VDD) + 3.41 mV (VSS) = 6.76 mV
+    ir_derate: slow alpha 1.0: Vt 0.828 V, sensitivity 3.05 /V (median 2.25), factor 1.0212
+    ir_derate: fast alpha 1.0: Vt 1.005 V, sensitivity 2.42 /V (median 1.43), factor 1.0167
+    ir_derate: slow late cell factor 1.0212
+    ir_derate: fast late cell factor 1.0167
 
 The supply drop is the worst VDD drop plus the worst VSS rise at 1.25 times
-(0.414% and 0.425% of 1.2 V, 10.06 mV). The late cell derates of ``func.sdc``
-and ``shift.sdc`` become 1.0836 at the slow corner and 1.0765 at the fast
-one. Early and net derates stay as written.
+(0.279% and 0.284% of 1.2 V, 6.76 mV), against 10.06 mV in release 1.1, whose
+power was twice as high. The late cell derates of ``func.sdc`` and
+``shift.sdc`` (1.05, and 1.10 on the AFE and analog pads) are multiplied by
+the factor: 1.0723 at the slow corner and 1.0675 at the fast one for the
+cells. Early and net derates stay as written.
 
 Results
 -------
@@ -43,47 +48,65 @@ matches sign-off's ``slack`` figures for the same database.
      - endpoints failing
    * - ``func``
      - setup, slow
-     - WNS +0.379, TNS 0
-     - WNS +0.134, TNS 0
+     - WNS +0.408, TNS 0
+     - WNS +0.250, TNS 0
      - 0
    * - ``func``
      - hold, fast
-     - WNS +0.058
-     - WNS +0.050
+     - WNS +0.054
+     - WNS +0.045
      - 0
    * - ``shift``
      - setup, slow
-     - WNS +1.207
-     - WNS +0.946
+     - WNS +1.132
+     - WNS +0.957
      - 0
    * - ``shift``
      - hold, fast
-     - WNS +0.058
-     - WNS +0.050
+     - WNS +0.054
+     - WNS +0.045
      - 0
 
 Each session also reports its corner's other check with the derate, which is
-not judged: hold at the slow corner is +0.091 ns in both modes, and setup at
-the fast corner is +3.245 ns (``func``) and +6.117 ns (``shift``).
+not judged: hold at the slow corner is +0.175 ns in both modes, and setup at
+the fast corner is +3.317 ns (``func``) and +6.133 ns (``shift``).
 
 ::
 
-    sta_ir: func slow setup WNS 0.134 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0320 (3)
-    sta_ir: func slow setup SDC alone WNS 0.379 ns TNS 0.000 ns, endpoints failing 0
+    sta_ir: func slow setup WNS 0.250 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0212 (3)
+    sta_ir: func slow setup SDC alone WNS 0.408 ns TNS 0.000 ns, endpoints failing 0
     sta_ir: PASS func slow setup
-    sta_ir: func fast hold WNS 0.050 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0252 (3)
+    sta_ir: func fast hold WNS 0.045 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0167 (3)
+    sta_ir: func fast hold SDC alone WNS 0.054 ns TNS 0.000 ns, endpoints failing 0
     sta_ir: PASS func fast hold
-    sta_ir: shift slow setup WNS 0.946 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0320 (3)
+    sta_ir: shift slow setup WNS 0.957 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0212 (3)
+    sta_ir: shift slow setup SDC alone WNS 1.132 ns TNS 0.000 ns, endpoints failing 0
     sta_ir: PASS shift slow setup
-    sta_ir: shift fast hold WNS 0.050 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0252 (3)
+    sta_ir: shift fast hold WNS 0.045 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0167 (3)
+    sta_ir: shift fast hold SDC alone WNS 0.054 ns TNS 0.000 ns, endpoints failing 0
     sta_ir: PASS shift fast hold
 
-The worst derated setup path is again an SRAM read into the BIST compare:
+The worst derated setup path is an SRAM read into the BIST compare:
+``look3`` read data ``A_DOUT[43]`` into
+``u_core/u_bist/engine[8].group_bad[5]`` (+0.250 ns), with 5.696 ns of macro
+clock-to-output, three repeaters and three gates; the capture side runs
+through the BIST engine's clock gate. The worst derated hold path is the
+register file's ``coef_wr_data[4]`` into the ``coef`` SRAM's data input
+(+0.045 ns).
+
+Release 1.1
+-----------
+
+Release 1.1 (commit ``7add818``) passed the same check with a factor of
+1.0320 (slow) and 1.0252 (fast) on 10.06 mV: setup +0.134 ns (``func``) and
++0.946 ns (``shift``) against +0.379 and +1.207 ns without the derate, and
+hold +0.050 ns in both modes against +0.058 ns. Its worst derated setup path
+was again an SRAM read into the BIST compare:
 ``look1`` read data into ``u_core/u_bist/engine[6].group_bad[1]`` (+0.134 ns),
 then +0.149 and +0.168 ns on the next endpoints. A session of
 ``flow/sta_ir.tcl`` with ``report_checks -through`` each SRAM's ``A_DOUT``
-pins added (run by hand, not a make target) gave the worst derated read path
-of each SRAM:
+pins added (run on its own on release 1.1's database, not a make target, and not
+repeated on release 1.2's) gave the worst derated read path of each SRAM:
 
 .. list-table::
    :header-rows: 1

@@ -167,3 +167,12 @@ Runs
      - 0
      - see record
      - 25.5 mW
+   * - ``release_1.2`` release run (``closure.rst``)
+     - ``1e4f428``, fresh clone, ``make signoff``, 9,989 s
+     - SIGNOFF OPEN: ``routing`` open on its ``tool:`` row only, 29 passed; every own report passes
+     - +0.408 (``func`` slow); slack 42 of 42; +0.250 at the IR derate
+     - 0.000
+     - +0.054 (fast); +0.045 at the IR derate
+     - 0
+     - 0 markers
+     - 25.5 mW (51.8 in release 1.1), clock tree 10.5 mW, 834,138 um2 cells, L 52.5%

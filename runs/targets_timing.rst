@@ -2,8 +2,8 @@ Interface timing
 ================
 
 This file is written by ``flow/targets_table.py`` (``make report_targets``) from the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 b8d0d3616b6a) with the parasitics of its sign-off run in
-``build/signoff/dre_chip``, with the repository at commit acc10af. Edit the scripts, not
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 013a9bfa41a6) with the parasitics of its sign-off run in
+``build/signoff/dre_chip``, with the repository at commit 1e4f428. Edit the scripts, not
 this file.
 
 Each mode is timed with its own SDC as sign-off times it: the kit Liberty of the corner, propagated
