@@ -23,22 +23,13 @@ are in `runs/`; the release runs are in `runs/closure.rst`.
 
 ## Targets
 
-The design is **not signed off**. Release 1.2's latest `make signoff` from a
-fresh clone (commit `f234a7c`, `runs/closure.rst`, "Release 1.2, second
-run") gave **SIGNOFF FAIL**: 25 checks passed, `drc` among them, and
-`routing`, `parasitics` and `lvs` failed on one net that the ECO's antenna
-step left without wires; `electrical` asked for the pending fanout row to go,
-since nothing failed under it any more; and `record` failed on a stale
-`runs/signoff.csv`. The ECO now routes after every diode it inserts and stops
-on any open net (commit `4f9512c`), the pending row is gone, and the csv is
-recorded afresh. With the fix, the ECO's last session was run again on a
-copy of that run's build (not a fresh clone), and signoff judged the result
-(`runs/closure.rst`, "The fixed database"): **SIGNOFF FAIL on `record`
-alone**, against the stale csv of that clone, with `routing` open on its
-`tool:` row only; 28 checks passed, LVS 28 of 28 and DRC among them, and all
-sixteen own reports passed. The csv in the repository was recorded from that
-database. A fresh-clone `make signoff` at this commit is the run that should
-give SIGNOFF OPEN on the `tool:` row only; it has not been run.
+The design is **not signed off**: signoff gives **SIGNOFF OPEN**, with one
+pending row whose reason starts with `tool:` (the bond-pad ports, below).
+Release 1.2 is commit `1e4f428`. Its `make signoff` in a fresh clone with an
+empty `build/` (`runs/closure.rst`, "Release 1.2: the release run") exited
+with 0 in 9,989 s: 29 checks passed, LVS 28 of 28 and DRC with 0 markers
+among them, `record` passed against `runs/signoff.csv`, `routing` was open on
+its `tool:` row only, and all sixteen own reports passed.
 
 Under the power virus the chip takes 25.5 mW at the typical corner against
 51.8 mW in release 1.1, inside the project's goal of 36 mW and its aim of 30
@@ -49,12 +40,13 @@ clock gates, with the reason and review in `doc/design_review.rst` ("Fourth
 round"). The outline is fixed: die 2,640 um square, core 360 to 2,280 um,
 AFE at (1,280, 360) to (2,280, 1,360).
 
-Every figure below comes from that second run: `make signoff` in a fresh
-clone with an empty `build/`, at commit `f234a7c`, its sign-off and own
-reports (`build/signoff/times.txt`: flow and ECO 7,168 s, GDS 238 s, views
-286 s, sign-off 5,148 s). Setup is taken at the slow corner and hold at the
-fast one unless stated. The figures of release 1.1 and of release 1.2's
-first run (`a215dd7`) are kept in `runs/closure.rst`.
+Every figure below comes from that run: `make signoff` at commit `1e4f428`,
+its sign-off and own reports (`build/signoff/times.txt`: flow and ECO 6,045
+s, GDS 150 s, views 181 s, sign-off 3,052 s, own reports 561 s), and the
+targets run beside it in the same build where the table says so. Setup is
+taken at the slow corner and hold at the fast one unless stated. The figures
+of release 1.1 and of release 1.2's earlier runs are kept in
+`runs/closure.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -62,35 +54,40 @@ first run (`a215dd7`) are kept in `runs/closure.rst`.
 | frame throughput | at most 1,408 clk cycles a frame | 1,408 | signoff `bench`, `test=workload` |
 | cells | about 31,000 (ceiling 62,000) | 31,518 logic cells (34,597 synthesized, buffers and ties included) | signoff `size` |
 | die area | at most 6,969,600 um2 (fixed at freeze) | 6,969,600 um2 | signoff `goals` |
-| setup, slow corner (WNS) | not negative | `func` +0.408 ns (`look3` read data into the BIST compare); `shift` +1.132 ns (`tdm_data` out); signoff `slack` 42 of 42 | signoff `slack`, `make report_targets` |
+| utilization of the L | 53% | 52.5% on the final database (834,138 um2 of cells and 530,842 um2 of SRAMs in 2,600,998 um2); 49.4% at placement | `make util_l` (run beside the sign-off stage) |
+| setup, slow corner (WNS) | not negative | `func` +0.408 ns (`look3` read data into the BIST compare); `shift` +1.132 ns; TNS 0 in every mode and corner; signoff `slack` 42 of 42 | signoff `slack`, `make report_targets` |
 | setup, typical and fast | not negative | `func` +2.578 / +3.346 ns, `shift` +4.458 / +6.188 ns | signoff `slack` |
 | hold, slow / typical / fast | not negative | `func` +0.199 / +0.127 / +0.054 ns, `shift` the same to 0.1 ps (`coef` data input at fast) | signoff `slack` |
-| timing at the power-virus IR drop | not negative | pass: `func` setup +0.249 ns (late cell derate x1.0212), hold +0.045 ns (x1.0167); `shift` setup +0.957 ns, hold +0.045 ns | `make sta_ir` |
+| timing at the power-virus IR drop | not negative | pass: `func` setup +0.250 ns (late cell derate x1.0212), hold +0.045 ns (x1.0167); `shift` setup +0.957 ns, hold +0.045 ns (`runs/ir_timing.rst`) | `make sta_ir` |
 | uncertainty | 0.22 ns setup, 50 ps hold, both modes | 0.220 / 0.050 ns on every clock in `func` and `shift` | `make report_targets` |
 | AFE pin budgets | paths to and from `u_afe` pins not negative | to the pins: setup +77.070, hold +81.536 ns; from the pins: setup +77.050, hold +81.322 ns (`func`) | `make report_targets` |
 | SPI input / output | not negative | inputs: setup +1.173, hold +25.113 ns (`func`); `spi_miso`: setup +18.731, hold +2.282 ns (`func`) | `make report_targets` |
 | TDM outputs against `tdm_bclk` | not negative | setup +6.367, hold +36.711 ns (`func`) | `make report_targets` |
-| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 limit items pass at every corner, fanout included; the 20th item asked for the pending fanout row to go (removed since) | signoff `electrical` |
-| skew / insertion delay, slow corner | 0.6 ns / 3.5 ns (aim 0.5 / 3.2) | 0.347 / 2.812 ns for `clk`; SRAM clock pins 0.242 to 0.413 ns early (limit 0.5); 11 to 17 stages | `flow/report_clocks.tcl` |
+| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 limit items pass at every corner, fanout included | signoff `electrical` |
+| skew / insertion delay, slow corner | 0.6 ns / 3.5 ns (aim 0.5 / 3.2) | 0.347 / 2.812 ns for `clk`; SRAM clock pins 0.241 to 0.413 ns early (limit 0.5); 11 to 17 stages | `flow/report_clocks.tcl` |
 | clock buffers | | 700 `buf_16`, 32 `buf_8`, 1,236 `buf_4`, 386 `buf_2` delay cells, no dummy load (release 1.1: 1,843 `buf_16`, 217 `buf_2`) | signoff `power/instances.tsv` |
 | clock-pin slew, typical | 150 ps | 100.6 ps (signoff `clocks`, 19 of 19) | signoff `clocks` |
 | static IR drop VDD / VSS, 1.25x | 2% at 1.25x | VDD 0.223% (2.68 mV) at 1x, 0.279% at 1.25x; VSS 0.227% (2.73 mV), 0.284% | signoff `ir`; `make report_ir` |
-| IR drop at clock buffers and gates | 1.5% at 1.25x | 0.279% (VDD), 0.284% (VSS); the run's own `report_ir_fault` failed, which found the clock cells below the gates left out of the figure; with that fixed (`acc10af`) the same figures, and the fault target passes on the fixed database | `make report_ir`, `make report_ir_fault` |
-| LVS | clean | 27 of 28: `opens` fails on the one net without wires; 28 of 28 on the fixed database | signoff `lvs` |
-| DRC with density, seal ring and fill | clean | pass: 0 markers outside the black boxes (5,137 s; fixed database 4,555 s, 0 markers) | signoff `drc` |
-| routing | Metal2 to Metal5, clean | 4 of 6: the open net, and the 43 bond-pad ports on TopMetal2 (the `tool:` row); 0 router violations. Fixed database: 5 of 6, the `tool:` row only | signoff `routing` |
+| IR drop at clock buffers and gates | 1.5% at 1.25x | 0.279% (VDD), 0.284% (VSS) over 2,466 clock cells; the planted 1.625% fails as it must | `make report_ir`, `make report_ir_fault` |
+| LVS | clean | 28 of 28 | signoff `lvs` |
+| DRC with density, seal ring and fill | clean | pass: 863 KLayout rules and density, 0 markers outside the black boxes (3,044 s) | signoff `drc` |
+| routing | Metal2 to Metal5, clean | 5 of 6: the 43 bond-pad ports on TopMetal2 (the `tool:` row); 0 opens, 0 router violations | signoff `routing` |
 | scan | four equal chains | pass: chains of 1,940, 1,939, 1,939 and 1,939 flops | `make scan_sim_final` |
-| memory BIST on the final netlist | nine SRAMs pass, a planted cell is reported | pass (`runs/bist_final.rst`, by hand beside the sign-off stage) | `make bist_final` |
+| memory BIST on the final netlist | nine SRAMs pass, a planted cell is reported | pass (`runs/bist_final.rst`, run on its own beside the sign-off stage, 807 s) | `make bist_final` |
 | bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 98.96% lines, 95.65% branches; 26 of 30 and 17 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
 | gated registers | the same values as without the gates | 12 of 12 bench runs equal to release 1.1's RTL, BIST mismatch registers aside; the planted fault fails | `make gating_compare`, `make gating_fault` |
 
 ## Release 1.2
 
-Release 1.2 is not yet signed off. Its design files are those of commit
-`f234a7c` with the ECO fix of `4f9512c`; later commits change records,
-documents, `signoff/pending`, `runs/signoff.csv` and the own check
-`flow/report_ir.tcl`. A `make signoff` from this commit is the run that
-should sign it off.
+Release 1.2 is commit `1e4f428`, recorded from its fresh-clone `make signoff`
+with **SIGNOFF OPEN** on the bond-pad `tool:` row only and every own report
+passing (`runs/closure.rst`, "Release 1.2: the release run", with a table of
+release 1.1 against release 1.2). Its design files are those of `f234a7c`
+with the ECO fix of `4f9512c`; the commits between change records,
+documents, `signoff/pending`, `runs/signoff.csv`, the own check
+`flow/report_ir.tcl` and the own reports' parallelism. Later commits change
+records, documents, the wording of the pending row's reason and the ECO
+stop's fault test (`make eco_open_fault`), no design or flow input.
 
 What changed against release 1.1 (commit `7add818`, SIGNOFF OPEN on the
 `tool:` row only, 51.8 mW):
@@ -110,7 +107,7 @@ What changed against release 1.1 (commit `7add818`, SIGNOFF OPEN on the
   every net, routes after every antenna diode and stops on any open net.
 
 Hand-off views, all written by `make views` into `build/handoff` and loaded
-once in their tools by `make check_views` (`runs/views_load.rst` holds release 1.1's record):
+once in their tools by `make check_views` (`runs/views_load.rst`, release 1.2):
 
 | view | file | rebuild |
 |---|---|---|
@@ -125,14 +122,11 @@ once in their tools by `make check_views` (`runs/views_load.rst` holds release 1
 
 Open items:
 
-- A clean `make signoff` of release 1.2 from a fresh clone with the ECO fix:
-  not run yet (the second run took 4 h 40 min with other runs beside it).
-- The ECO's new stop on a net left without wires has not been seen to fire;
-  the procedure it uses found the one open net in the fixed session's log.
 - `routing` `top_layer` (pending, `tool:`): signoff counts the 43 bond-pad
   openings on TopMetal2 as signal nets above Metal5. No signal wire or guide
   runs above Metal5 (`check_floorplan` item `routing_above_metal5` stands in).
-  Tried again in both release 1.2 runs with signoff 1.6d: the same 43 ports.
+  Tried again in both release 1.2 runs and on the fixed database with
+  signoff 1.6d: the same 43 ports.
 - Mutants: 26 of 30 caught, exactly the bar. Survivor 109 (control) is a
   test gap that the locked bench leaves (a BIST start after a failed test);
   survivor 21 is an extra gate opening that nothing uses
@@ -143,24 +137,26 @@ Open items:
   +0.045 ns of hold at the IR derate.
 - The timing model has no usable TDM arcs (`doc/integration.rst`).
 
-`runs/signoff.csv` holds the figures of the database with the ECO fix (power
+`runs/signoff.csv` holds the figures of the fixed release 1.2 database (power
 25.520 mW, setup slack +0.408 ns, hold slack +0.054 ns, cell area 834,107
 um2, 2.53 m of wire), written by `signoff run --only
-bench,placement,slack,power,routing,exceptions,size --record` on that build.
-The first release 1.2 run's `--record` had left out the placement check, so
-the cell area had stayed at release 1.1's.
+bench,placement,slack,power,routing,exceptions,size --record` on that build;
+the release run's `record` passed against it (17 of 17).
 
 Figures on the AFE, the SRAMs' typical-only views and the IR solve are
 estimates, as `runs/ir_report.rst` and `doc/integration.rst` say.
-`runs/ir_report.rst`, `runs/targets_timing.rst` and `runs/power_by_unit.rst`
-are written by their own reports; `runs/ir_timing.rst` and
-`runs/views_load.rst` still hold release 1.1's records, and the figures of
-release 1.2 for them are in the table above and in `runs/closure.rst`.
+`runs/ir_report.rst`, `runs/targets_timing.rst` and the table of
+`runs/power_by_unit.rst` are written by their own reports;
+`runs/ir_timing.rst`, `runs/views_load.rst` and `runs/bist_final.rst` are
+records of the release run's reports.
 
 ### Earlier releases
 
 Release 1.1 was commit `7add818` (run at `1932586`, sign-off at `d02c998`):
-SIGNOFF OPEN on the `tool:` row only, 51.8 mW. Release 1.0 was commit
+SIGNOFF OPEN on the `tool:` row only, 51.8 mW. Release 1.2's earlier runs at
+`a215dd7` and `f234a7c` ended SIGNOFF FAIL (a clock net over the fanout
+limit; then one net left open by the ECO's antenna step), each fixed before
+the release run. Release 1.0 was commit
 `c9b4e86`, with `make sta_ir` failing by 0.052 ns. Their figures are in
 `runs/closure.rst`.
 
