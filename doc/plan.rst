@@ -42,7 +42,8 @@ Timeline of a frame
 One frame counter ``fc`` (0 to 1,407) in the ``clk`` domain drives every
 schedule. It starts at 0 in the first cycle after the ``rst_n`` synchronizer
 releases and is never touched by the soft reset. The dividers are registers
-on the rising edge of ``clk``, decoded from the same count:
+on the rising edge of ``clk`` with a phase count of their own, which equals
+``fc mod 22`` while the chip runs:
 
 * ``mod_clk`` is high for ``fc mod 22`` in 0 to 10 and low for 11 to 21.
 * ``bclk`` is high for ``fc mod 11`` in 0 to 4 and low for 5 to 10.
@@ -262,7 +263,9 @@ What a reset of one domain alone does:
    * - ``rst_n`` low
      - every register of the ``clk``, ``mod_clk`` and ``bclk`` domains, the
        register file, the SPI command state (a flag makes the slave ignore the
-       transfer that was under way when ``rst_n`` rose)
+       transfer that was under way when ``rst_n`` rose). The AFE pins see
+       ``enable`` = 0 and ``reset`` = 1, the TDM outputs and ``spi_miso`` are
+       low, and ``mclk`` and ``tdm_bclk`` rest high.
      - SRAM contents
    * - soft reset (``CTRL.SOFT_RESET`` = 1)
      - CIC, FIR, look-ahead, LMS and crossfade state; the TDM slots carry zero
@@ -273,9 +276,30 @@ What a reset of one domain alone does:
      - the SPI bit counter and command state, a write word cut short
      - a complete write word still crossing into ``clk``, every register
 
-``rst_n`` asserts asynchronously everywhere and is released by a two-flop
-synchronizer in the ``clk`` domain. The ``mod_clk`` and ``bclk`` registers take
-that released reset, timed as related clocks.
+``rst_n`` asserts asynchronously at every register except the two dividers
+and the boundary registers at the pins (the AFE controls and the TDM
+serializer), and it is released by a two-flop synchronizer in the ``clk``
+domain. The ``mod_clk`` and ``bclk`` registers take that released reset,
+timed as related clocks.
+
+The dividers take no reset, so that ``rst_n`` never cuts a phase of ``mclk``
+or ``tdm_bclk`` short:
+
+* When ``rst_n`` falls, both clocks run on for two ``clk`` cycles (a second
+  synchronizer), finish the low phase under way and then rest high at the
+  ``fc = 0`` level. A high phase may be stretched, and no new low phase
+  begins. Both clocks rest at most 13 ``clk`` cycles after ``rst_n`` falls.
+* Until they rest, the AFE controls and the TDM outputs change only on the
+  falling edges, as in operation. One ``clk`` cycle after the latest time
+  the clocks can come to rest, the boundary registers take their reset
+  (``enable`` = 0, ``reset`` = 1, TDM outputs low). They change while both
+  clocks are high, a full low phase ahead of the next rising edge.
+* The synchronizer releases no earlier than two ``clk`` cycles after both
+  clocks must rest. A pulse of ``rst_n`` shorter than 13 ``clk``
+  cycles therefore lengthens the reset, and the dividers leave it at phase 0
+  in step with ``fc``.
+* A count of the cycles spent out of the run forces phase 0 at that point,
+  which changes nothing in silicon and clears unknown values in simulation.
 
 Clocking
 --------
@@ -294,10 +318,10 @@ one ``clk`` period.
 
 In test mode (``test_mode`` = 1) every register runs on ``clk`` through the
 clock muxes, ``mclk`` to the AFE is held low, and asynchronous resets follow
-``rst_n`` directly. The two divider registers are the exception: they leave
-reset with the reset synchronizer in both modes and stay out of the scan
-chains, because their clock pins sit early on the tree and no test port may
-reach a register that far from the ``clk`` mean. Four scan chains of equal length run from ``scan_in[3:0]``
+``rst_n`` directly. The two divider registers are the exception: they take
+no reset and stay out of the scan chains, because their clock pins sit early
+on the tree and no test port may reach a register that far from the ``clk``
+mean. Four scan chains of equal length run from ``scan_in[3:0]``
 to ``scan_out[3:0]``, and the scan outputs are gated by ``test_mode`` so that
 the test pads stay quiet in functional mode.
 

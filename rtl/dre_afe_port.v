@@ -2,6 +2,7 @@
 module dre_afe_port (
   input             mod_clk,
   input             rst_sync_n,
+  input             boundary_rst_n,
   input      [15:0] afe_data_high,
   input      [15:0] afe_data_low,
   output reg [31:0] afe_word,
@@ -20,8 +21,10 @@ always @(negedge mod_clk or negedge rst_sync_n) begin
 end
 
 // AFE CONTROLS
-always @(negedge mod_clk or negedge rst_sync_n) begin
-  if (!rst_sync_n) begin
+// The controls take the boundary reset, which asserts only once mclk rests
+// high, so that they never change close to an mclk rising edge.
+always @(negedge mod_clk or negedge boundary_rst_n) begin
+  if (!boundary_rst_n) begin
     afe_enable <= 8'd0;
     afe_reset <= 1'b1;
   end else begin

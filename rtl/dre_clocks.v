@@ -4,6 +4,7 @@ module dre_clocks (
   input             rst_n,
   input             test_mode,
   output            rst_sync_n,
+  output            boundary_rst_n,
   output reg [10:0] frame_count,
   output reg        frame_start,
   output reg [4:0]  mod_phase,
@@ -16,12 +17,15 @@ module dre_clocks (
 );
 
 // RESET SYNCHRONIZER
+// The release waits until both divided clocks rest, so that a short rst_n pulse
+// cannot leave the dividers out of step with the frame counters.
 wire rst_released_n;
+wire divider_settled;
 
 dre_sync u_rst_sync (
   .clk   (clk),
   .rst_n (rst_n),
-  .d     (1'b1),
+  .d     (rst_released_n | divider_settled),
   .q     (rst_released_n)
 );
 
@@ -65,20 +69,51 @@ always @(posedge clk or negedge rst_sync_n) begin
 end
 
 // DIVIDERS
-// The dividers sit early on the clk tree and stay out of the scan chains. They
-// leave reset with the synchronizer in test mode too, so no test port reaches
-// them and the tester sees no register that far from the clk mean.
-reg mod_divider;   // high for mod_phase 0 to 10
-reg bclk_divider;  // high for bit_phase 0 to 4
+// The dividers keep their own phase and take no reset, so that rst_n never cuts
+// a phase of mclk or tdm_bclk short. They leave the run two clk edges after the
+// synchronizer asserts, finish the low phases under way and then rest at
+// phase 0 with both clocks high. The drain count forces phase 0 once both
+// clocks must rest, which changes nothing in silicon and clears unknown
+// values in simulation. The run resumes in step with the frame counters.
+// The dividers sit early on the clk tree and stay out of the scan chains.
+wire       run_held;
+wire       divider_run;
+reg  [4:0] divider_phase;
+reg  [4:0] divider_next;
+reg  [11:0] drain;         // clk edges spent out of the run, as a thermometer
+reg        mod_divider;    // high for phase 0 to 10
+reg        bclk_divider;   // high for phase 0 to 4 and 11 to 15
 
-always @(posedge clk or negedge rst_released_n) begin
-  if (!rst_released_n) begin
-    mod_divider <= 1'b1;
-    bclk_divider <= 1'b1;
-  end else begin
-    mod_divider <= mod_wrap || (mod_phase < 5'd10);
-    bclk_divider <= bit_wrap || (bit_phase < 4'd4);
-  end
+dre_sync u_run_sync (
+  .clk   (clk),
+  .rst_n (1'b1),
+  .d     (rst_released_n),
+  .q     (run_held)
+);
+
+assign divider_run = rst_released_n | run_held;
+assign divider_settled = drain[10];
+assign boundary_rst_n = test_mode ? rst_n : (rst_released_n | ~drain[11]);
+
+always @(*) begin
+  if (divider_run)
+    divider_next = (divider_phase >= 5'd21) ? 5'd0 : divider_phase + 5'd1;
+  else if (drain[11])
+    divider_next = 5'd0;
+  else if (divider_phase <= 5'd4 || divider_phase == 5'd10 || divider_phase >= 5'd21)
+    divider_next = 5'd0;
+  else
+    divider_next = divider_phase + 5'd1;
+end
+
+always @(posedge clk) begin
+  if (divider_run)
+    drain <= 12'd0;
+  else
+    drain <= {drain[10:0], 1'b1};
+  divider_phase <= divider_next;
+  mod_divider <= (divider_next <= 5'd10);
+  bclk_divider <= (divider_next <= 5'd4) || (divider_next >= 5'd11 && divider_next <= 5'd15);
 end
 
 // CLOCK MUXES

@@ -31,6 +31,7 @@ assign scan_out = 4'b0000;
 
 // CLOCKS AND RESET
 wire        rst_sync_n;
+wire        boundary_rst_n;
 wire [10:0] frame_count;
 wire        frame_start;
 wire [4:0]  mod_phase;
@@ -47,6 +48,7 @@ dre_clocks u_clocks (
   .rst_n(rst_n),
   .test_mode(test_mode),
   .rst_sync_n(rst_sync_n),
+  .boundary_rst_n(boundary_rst_n),
   .frame_count(frame_count),
   .frame_start(frame_start),
   .mod_phase(mod_phase),
@@ -66,6 +68,7 @@ wire        afe_reset_setting;
 dre_afe_port u_afe_port (
   .mod_clk(mod_clk),
   .rst_sync_n(rst_sync_n),
+  .boundary_rst_n(boundary_rst_n),
   .afe_data_high(afe_data_high),
   .afe_data_low(afe_data_low),
   .afe_word(afe_word),
@@ -408,6 +411,7 @@ dre_tdm u_tdm (
   .clk(clk),
   .bclk(bclk),
   .rst_sync_n(rst_sync_n),
+  .boundary_rst_n(boundary_rst_n),
   .test_mode(test_mode),
   .frame_start(frame_start),
   .frame_count(frame_count),

@@ -27,15 +27,15 @@ localparam WORD = 2'd2;
 // The slave runs on clk in test mode, so its flops shift with the others.
 // The transfer reset is released by spi_cs_n falling at least one clk period
 // before the first spi_sclk edge, as the protocol requires.
-// The transfer reset (with spi_cs_n high) and the crossing reset are
-// asserted when rst_n rises, not while it is low. spi_sclk is stopped during
-// the reset and spi_cs_n can be high from power-up on, so a reset level alone
-// would leave an event-driven model of these flops at its power-up state. A
-// transfer under way at the release runs on and is ignored.
-// The crossing reset ends with rst_sync_n, so the toggles and their
-// synchronizers leave the reset equal.
+// spi_cs_n high holds the transfer reset, with rst_n low too, because the
+// ignore flag is set whenever rst_n is low. The flag stands in the expression
+// so that the reset asserts on an event after power-up even when spi_cs_n has
+// been high from the start, which an event-driven model needs.
+// The crossing reset is asserted when rst_n rises and ends with rst_sync_n,
+// so the toggles and their synchronizers leave the reset equal.
 wire sclk;
-wire transfer_rst_n = test_mode ? rst_n : ~(spi_cs_n & rst_n);
+reg  ignore;
+wire transfer_rst_n = test_mode ? rst_n : ~(spi_cs_n & (rst_n | ignore));
 wire crossing_rst_n = test_mode ? rst_n : (rst_sync_n | ~rst_n);
 
 dre_clock_mux u_sclk_mux (
@@ -54,7 +54,6 @@ reg [6:0]  address;
 reg [22:0] shift_in;
 reg [22:0] shift_out;
 reg        miso_q;
-reg        ignore;
 
 wire       field_end = (state == WORD) ? (bit_count == 5'd23) : (bit_count == 5'd7);
 wire       command_end = (state == COMMAND) && field_end;
@@ -125,7 +124,9 @@ always @(posedge sclk or negedge transfer_rst_n) begin
   end
 end
 
-assign spi_miso = miso_q;
+// A transfer under way while rst_n is low runs on, so spi_miso is held low
+// by the ignore flag until the next transfer is accepted.
+assign spi_miso = miso_q && !ignore;
 
 // IGNORE FLAG
 // Set while rst_n is low and cleared by the first edge after a transfer

@@ -3,6 +3,7 @@ module dre_tdm (
   input              clk,
   input              bclk,
   input              rst_sync_n,
+  input              boundary_rst_n,
   input              test_mode,
   input              frame_start,
   input      [10:0]  frame_count,
@@ -49,12 +50,14 @@ always @(posedge clk or negedge rst_sync_n) begin
 end
 
 // SERIALIZER
+// The serializer takes the boundary reset, which asserts only once bclk rests
+// high, so that the outputs change on falling edges of bclk alone.
 reg  [6:0] bit_count;
 wire [6:0] bit_select = frame_head ? 7'd0 : bit_count;
 wire [6:0] slot_bit = {bit_select[6:5], ~bit_select[4:0]};
 
-always @(negedge bclk or negedge rst_sync_n) begin
-  if (!rst_sync_n) begin
+always @(negedge bclk or negedge boundary_rst_n) begin
+  if (!boundary_rst_n) begin
     bit_count <= 7'd0;
     tdm_data <= 1'b0;
     tdm_fsync <= 1'b0;

@@ -331,6 +331,94 @@ always @(negedge clk) begin
   afe_controls_last = controls;
 end
 
+// PORT PHASES AND SETUP
+// From the first release on, and through every later reset, no phase of mclk
+// or tdm_bclk may be cut short, and the AFE controls and the TDM outputs must
+// meet their setup to every rising edge. A change in the same time step as a
+// rising edge counts as a miss.
+localparam real AFE_SETUP_NS = 3.3;
+localparam real TDM_SETUP_NS = 36.0;
+logic ports_armed = 1'b0;
+logic mclk_timed = 1'b0;
+logic bclk_timed = 1'b0;
+realtime mclk_edge = 0.0;
+realtime bclk_edge = 0.0;
+realtime controls_change = -1.0e9;
+realtime outputs_change = -1.0e9;
+int mclk_rises_in_reset = 0;
+int bclk_rises_in_reset = 0;
+
+always @(posedge rst_n)
+  ports_armed = 1'b1;
+
+task automatic check_phase(input string name, input logic rose, input realtime began, input int high_cycles,
+                           input int low_cycles);
+  realtime length;
+  int cycles;
+  length = $realtime - began;
+  cycles = rose ? low_cycles : high_cycles;
+  if (length < (real'(cycles) - 0.5) * period_ns)
+    error($sformatf("%s phase cut to %0.1f ns (%0d clk cycles due)", {name, rose ? " low" : " high"}, length,
+                    cycles));
+endtask
+
+always @(dre_tb_pkg::afe_mclk) begin
+  if (ports_armed) begin
+    if ($isunknown(dre_tb_pkg::afe_mclk))
+      error("AFE mclk unknown");
+    else begin
+      if (mclk_timed)
+        check_phase("AFE mclk", dre_tb_pkg::afe_mclk, mclk_edge, 11, 11);
+      mclk_edge = $realtime;
+      mclk_timed = 1'b1;
+      if (dre_tb_pkg::afe_mclk) begin
+        if (rst_n !== 1'b1)
+          mclk_rises_in_reset++;
+        if (controls_change > $realtime - AFE_SETUP_NS)
+          error($sformatf("AFE enable and reset changed %0.1f ns before an mclk rising edge",
+                          $realtime - controls_change));
+      end
+    end
+  end
+end
+
+always @(dre_tb_pkg::afe_enable or dre_tb_pkg::afe_reset) begin
+  controls_change = $realtime;
+  if (ports_armed && dre_tb_pkg::afe_mclk === 1'b1 && mclk_edge == $realtime)
+    error("AFE enable and reset changed at an mclk rising edge");
+end
+
+always @(tdm_bclk) begin
+  if (ports_armed) begin
+    if ($isunknown(tdm_bclk))
+      error("tdm_bclk unknown");
+    else begin
+      if (bclk_timed)
+        check_phase("tdm_bclk", tdm_bclk, bclk_edge, 5, 6);
+      bclk_edge = $realtime;
+      bclk_timed = 1'b1;
+      if (tdm_bclk) begin
+        if (rst_n !== 1'b1)
+          bclk_rises_in_reset++;
+        if (outputs_change > $realtime - TDM_SETUP_NS)
+          error($sformatf("TDM output changed %0.1f ns before a tdm_bclk rising edge", $realtime - outputs_change));
+      end
+    end
+  end
+end
+
+always @(tdm_data or tdm_fsync or tdm_ovl) begin
+  outputs_change = $realtime;
+  if (ports_armed && tdm_bclk === 1'b1 && bclk_edge == $realtime)
+    error("TDM output changed at a tdm_bclk rising edge");
+end
+
+// spi_miso is low with spi_cs_n high and while rst_n is low.
+always @(negedge clk) begin
+  if ((spi_cs_n === 1'b1 || rst_n === 1'b0) && spi_miso !== 1'b0)
+    error($sformatf("spi_miso is %b with spi_cs_n %b and rst_n %b", spi_miso, spi_cs_n, rst_n));
+end
+
 // CROSSFADES AND LMS
 // The marks give, for every checked frame, each slot as it would be without a crossfade
 // and as it would be with the weights that the channel had when its last crossfade ended.
@@ -427,7 +515,13 @@ logic [127:0] rx_shift = 128'h0;
 logic [3:0] rx_ovl = 4'h0;
 longint rx_frame = 0;
 
+// A pulse of rst_n shorter than HELD_CYCLES holds the chip in reset that
+// long, with tdm_bclk high, so its period is not checked before then.
+localparam int HELD_CYCLES = 16;
+longint reset_fall_cycle = 0;
+
 always @(negedge rst_n) begin
+  reset_fall_cycle = cycle;
   framed = 1'b0;
   rx_locked = 1'b0;
   fsync_seen = 1'b0;
@@ -513,7 +607,7 @@ always @(posedge tdm_bclk) begin
   if (framed && rst_n === 1'b1 && last_tdm_change > last_bclk_fall)
     error($sformatf("TDM output changed at %0.1f ns while tdm_bclk was low", last_tdm_change));
   last_bclk_rise = $realtime;
-  if (rst_n === 1'b1) begin
+  if (rst_n === 1'b1 && cycle > reset_fall_cycle + HELD_CYCLES) begin
     if (bclk_seen && cycle - last_bclk_cycle != 11)
       error($sformatf("tdm_bclk period of %0d clk cycles", cycle - last_bclk_cycle));
     if (bclk_seen && cycle - last_bclk_fall_cycle != 6)
@@ -863,6 +957,156 @@ task automatic run_program();
   error("program has no end");
 endtask
 
+// PORT RESETS
+// The reset_pin run goes on with rst_n asserted in each phase of mclk and of
+// tdm_bclk while the AFE is enabled, with short pulses among them, and with
+// reads and a transfer cut short by rst_n.
+localparam logic [6:0] ID_ADDR = 7'h00;
+localparam logic [6:0] AFE_CTRL_ADDR = 7'h07;
+localparam logic [23:0] ID_VALUE = 24'h0D4E01;
+int port_resets = 0;
+
+task automatic release_pin();
+  rst_n = 1'b1;
+  @(posedge clk);
+  #1.0;
+endtask
+
+task automatic enable_afe();
+  int waited;
+  spi_write(AFE_CTRL_ADDR, 24'h0000FF);
+  waited = 0;
+  while (dre_tb_pkg::afe_enable !== 8'hFF || dre_tb_pkg::afe_reset !== 1'b0) begin
+    @(posedge clk);
+    waited++;
+    if (waited == 200) begin
+      error("the AFE controls never showed enable 0xFF and reset 0");
+      return;
+    end
+  end
+  wait_ns(200);
+endtask
+
+// Two frames after a release, the framing checks have seen mclk and
+// tdm_bclk in step with the frame again.
+task automatic recover();
+  release_pin();
+  wait_ns(24000);
+  if (!framed)
+    error("no frame after a port reset");
+  enable_afe();
+endtask
+
+task automatic hold_low_cycles(input int cycles);
+  repeat (cycles)
+    @(posedge clk);
+  #2.1;
+endtask
+
+task automatic reset_in_mclk(input logic rising, input longint offset_ps, input int cycles, input longint pulse_ps);
+  if (rising)
+    @(posedge dre_tb_pkg::afe_mclk);
+  else
+    @(negedge dre_tb_pkg::afe_mclk);
+  wait_ps(offset_ps);
+  rst_n = 1'b0;
+  port_resets++;
+  if (pulse_ps > 0)
+    wait_ps(pulse_ps);
+  else
+    hold_low_cycles(cycles);
+  recover();
+endtask
+
+task automatic reset_in_bclk(input logic rising, input logic frame_head, input longint offset_ps, input int cycles);
+  if (frame_head)
+    @(posedge tdm_fsync);
+  else if (rising)
+    @(posedge tdm_bclk);
+  else
+    @(negedge tdm_bclk);
+  wait_ps(offset_ps);
+  rst_n = 1'b0;
+  port_resets++;
+  hold_low_cycles(cycles);
+  recover();
+endtask
+
+// Rising edge e of a read launches bit 39 - e of the word.
+task automatic cut_read(input int edges, input longint select_ps, input int cycles);
+  logic [15:0] head;
+  logic sampled;
+  head = {1'b1, ID_ADDR, 8'hFF};
+  spi_transfers++;
+  spi_cs_n = 1'b0;
+  for (int e = 0; e < edges; e++)
+    spi_bit(e < 16 ? head[15 - e] : 1'b1, sampled);
+  rst_n = 1'b0;
+  port_resets++;
+  wait_ps(select_ps);
+  spi_cs_n = 1'b1;
+  spi_mosi = 1'b0;
+  hold_low_cycles(cycles);
+  recover();
+endtask
+
+// A transfer cut short while rst_n is low, then one whose spi_cs_n falls
+// while rst_n is still low and whose first edge follows the release.
+task automatic read_after_cut();
+  logic sampled;
+  logic [23:0] value;
+  rst_n = 1'b0;
+  port_resets++;
+  hold_low_cycles(4);
+  spi_cs_n = 1'b0;
+  for (int e = 0; e < 5; e++)
+    spi_bit(1'b1, sampled);
+  spi_deselect();
+  spi_cs_n = 1'b0;
+  hold_low_cycles(8);
+  release_pin();
+  wait_ns(100);
+  spi_read(ID_ADDR, value);
+  check_read(ID_ADDR, 0, {8'h0, value}, {8'h0, ID_VALUE}, 32'hFFFFFF);
+  wait_ns(24000);
+  enable_afe();
+endtask
+
+task automatic port_reset_sequence();
+  logic [23:0] value;
+  enable_afe();
+
+  // mclk low phase, from its falling edge on
+  reset_in_mclk(1'b0, 300, 30, 0);
+  reset_in_mclk(1'b0, 57600, 40, 0);
+  reset_in_mclk(1'b0, 80000, 25, 0);
+  reset_in_mclk(1'b0, 20500, 0, 3000);
+  reset_in_mclk(1'b0, 40000, 0, 30000);
+
+  // mclk high phase, from its rising edge on
+  reset_in_mclk(1'b1, 300, 200, 0);
+  reset_in_mclk(1'b1, 40000, 20, 0);
+  reset_in_mclk(1'b1, 80500, 0, 90000);
+
+  // tdm_bclk, bit 0 of a frame with tdm_fsync high, then either phase
+  reset_in_bclk(1'b0, 1'b1, 18500, 30);
+  reset_in_bclk(1'b0, 1'b0, 43000, 50);
+  reset_in_bclk(1'b1, 1'b0, 20000, 22);
+
+  // reads cut by rst_n at 1 bits of ID, spi_cs_n raised while it is low
+  cut_read(20, 10000, 20);
+  cut_read(25, 30000, 200);
+  cut_read(39, 20000, 60);
+  read_after_cut();
+
+  spi_read(ID_ADDR, value);
+  check_read(ID_ADDR, 0, {8'h0, value}, {8'h0, ID_VALUE}, 32'hFFFFFF);
+  $display("port resets %0d, mclk rising edges in reset %0d, tdm_bclk rising edges in reset %0d", port_resets,
+           mclk_rises_in_reset, bclk_rises_in_reset);
+  if (mclk_rises_in_reset == 0 || bclk_rises_in_reset == 0)
+    error("no rising edge of mclk or tdm_bclk came while rst_n was low");
+endtask
+
 function automatic logic readable(input string path);
   int handle;
   handle = $fopen(path, "r");
@@ -902,6 +1146,8 @@ initial begin
 
   run_program();
   end_segment();
+  if (test_name == "reset_pin")
+    port_reset_sequence();
   check_activity();
   check_crossfades({base, "_marks.hex"});
   if (frames_model == 0)
