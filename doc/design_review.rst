@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the plan
 alone, in two rounds, the changed physical plan again after the first full
-pass, and the clock gating and clock tree of release 1.2 in a fourth round. Each finding below has its failing case, its severity,
+pass, the clock gating and clock tree of release 1.2 in a fourth round, and
+the reset of the dividers and pin registers of release 1.3 in a fifth. Each
+finding below has its failing case, its severity,
 the fix now in the specification, and the test or run that covers it. The
 last column says whether that test or run exists and passes; a figure in it
 names the run that gave it.
@@ -421,6 +423,100 @@ those findings are answered for them as they stand since release 1.0.
        drivers over the goal, and nothing hangs on a sized leaf net.
      - ``flow/report_clocks.tcl`` skew and insertion on the final database
        (release 1.2 run)
+
+Fifth round: reset at the ports
+-------------------------------
+
+Release 1.2 set both dividers high and cleared the AFE controls and the TDM
+outputs the moment ``rst_n`` fell, so an assertion in a low phase gave the
+AFE and the TDM receiver a runt rising edge with their inputs changing on it,
+and ``spi_miso`` could stay high with ``spi_cs_n`` high while ``rst_n`` was
+low. Release 1.3 changes the reset plan (``doc/plan.rst``, "Start-up and
+resets") and the RTL after freeze for it. The reason is the failing
+testbench case below (PR-01, PR-02). The changed plan sections were then
+reviewed from the requirements and the plan alone (RP-01 to RP-06).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - PR-01
+     - ``rst_n`` falls 57.6 ns after ``mclk`` fell (release 1.2): ``mclk``
+       rises at once and ``enable`` and ``reset`` change at that edge. In
+       bit 0 of a frame ``tdm_bclk`` rises and ``tdm_fsync`` falls with it.
+     - high
+     - Dividers with a phase count of their own and no reset. They finish
+       the low phase under way and rest high, and the boundary registers
+       take a reset that asserts only at rest.
+     - bench ``test=reset_pin``: port monitors on every run and 15 port
+       resets in every phase. It fails on the release 1.2 RTL (``mclk`` low
+       phase cut to 58.6 ns) and passes on commit ``cbc269d``
+   * - PR-02
+     - A read of ``ID`` cut by ``rst_n`` after edge 20, ``spi_cs_n`` raised
+       while ``rst_n`` is low: ``spi_miso`` stays 1 until ``rst_n`` rises.
+       A transfer cut while ``rst_n`` is low also left its state to the
+       next one, which was then ignored.
+     - high
+     - ``spi_cs_n`` high holds the transfer reset with ``rst_n`` low too,
+       and ``spi_miso`` is gated by the ignore flag.
+     - bench ``test=reset_pin`` (three cut reads, a read after a transfer
+       cut in reset, ``spi_miso`` monitored at every ``clk`` edge); passes
+       on commit ``cbc269d``
+   * - RP-01
+     - A pulse of ``rst_n`` between two ``clk`` edges resets the core, but a
+       divider synchronizer on the pin would never see it, and the
+       dividers would run out of step with ``fc``.
+     - high
+     - None needed in the RTL: the divider synchronizer takes the output of
+       the reset synchronizer, which the pulse clears and which stays low
+       until the release. The plan now says so.
+     - bench ``test=reset_pin`` (3 ns and 30 ns pulses; the framing checks
+       then find ``mclk`` and ``tdm_bclk`` in step with the frame)
+   * - RP-02
+     - Two synchronizers taking the rise of ``rst_n`` one edge apart start
+       ``fc`` and the dividers one cycle apart.
+     - high
+     - None needed in the RTL: the dividers re-enter the run on the output
+       of the same synchronizer that starts ``fc``. The plan now says so.
+     - bench framing checks after every port reset; signoff ``crossings``
+       (release 1.3 run)
+   * - RP-03
+     - With ``mclk`` resting high, the modulators keep the controls of the
+       last rising edge before the reset and take ``reset`` only at
+       ``fc`` = 22 after the release.
+     - medium
+     - Not changed; stated in the plan. Resting only after one more
+       ``mclk`` period would make every pulse shorter than about 35
+       ``clk`` cycles lengthen the reset, and the register file holds
+       ``reset`` = 1 until the host writes ``AFE_CTRL`` anyway.
+     - none needed; the datapath is held by the soft reset until then
+   * - RP-04
+     - A count that clears only in the run starts unknown in a four-state
+       simulation with ``rst_n`` low from time 0 and never clears.
+     - medium
+     - None needed in the RTL: the count is a thermometer that shifts in
+       ones out of the run. The plan now says so.
+     - ``make xcheck`` (passes on commit ``cbc269d``); signoff ``gatesim``
+       from random starts (release 1.3 run)
+   * - RP-05
+     - From phase 12, finishing the ``mclk`` low phase gives ``bclk`` a new
+       low phase, against the plan's "no new low phase begins".
+     - low
+     - The plan's sentence was wrong and now gives each case. Every phase
+       is whole, and the bit launched then is 0.
+     - bench port monitors (phase lengths, TDM setup at every rising edge)
+   * - RP-06
+     - The pins in the first cycles after ``rst_n`` falls are not stated,
+       and the reset table says the TDM outputs are low at once.
+     - low
+     - The reset table and the plan now give the window (14 ``clk`` cycles)
+       and what the TDM pins carry in it.
+     - bench port monitors
 
 Mutant survivors
 ----------------

@@ -263,9 +263,10 @@ What a reset of one domain alone does:
    * - ``rst_n`` low
      - every register of the ``clk``, ``mod_clk`` and ``bclk`` domains, the
        register file, the SPI command state (a flag makes the slave ignore the
-       transfer that was under way when ``rst_n`` rose). The AFE pins see
-       ``enable`` = 0 and ``reset`` = 1, the TDM outputs and ``spi_miso`` are
-       low, and ``mclk`` and ``tdm_bclk`` rest high.
+       transfer that was under way when ``rst_n`` rose). From 14 ``clk``
+       cycles after ``rst_n`` falls, ``mclk`` and ``tdm_bclk`` rest high, the
+       AFE pins see ``enable`` = 0 and ``reset`` = 1 and the TDM outputs are
+       low. ``spi_miso`` is low from the fall on.
      - SRAM contents
    * - soft reset (``CTRL.SOFT_RESET`` = 1)
      - CIC, FIR, look-ahead, LMS and crossfade state; the TDM slots carry zero
@@ -277,29 +278,43 @@ What a reset of one domain alone does:
      - a complete write word still crossing into ``clk``, every register
 
 ``rst_n`` asserts asynchronously at every register except the two dividers
-and the boundary registers at the pins (the AFE controls and the TDM
-serializer), and it is released by a two-flop synchronizer in the ``clk``
+with their phase count and synchronizer, and the boundary registers at the
+pins (the AFE controls and the TDM serializer). It is released by a two-flop synchronizer in the ``clk``
 domain. The ``mod_clk`` and ``bclk`` registers take that released reset,
 timed as related clocks.
 
 The dividers take no reset, so that ``rst_n`` never cuts a phase of ``mclk``
 or ``tdm_bclk`` short:
 
-* When ``rst_n`` falls, both clocks run on for two ``clk`` cycles (a second
-  synchronizer), finish the low phase under way and then rest high at the
-  ``fc = 0`` level. A high phase may be stretched, and no new low phase
-  begins. Both clocks rest at most 13 ``clk`` cycles after ``rst_n`` falls.
-* Until they rest, the AFE controls and the TDM outputs change only on the
-  falling edges, as in operation. One ``clk`` cycle after the latest time
-  the clocks can come to rest, the boundary registers take their reset
+* The dividers leave the run two ``clk`` cycles after the synchronizer's
+  output falls, through a second two-flop synchronizer on that output. A
+  pulse of ``rst_n`` between two ``clk`` edges clears the synchronizer, whose
+  output stays low until the release below, so the dividers always see it.
+* Out of the run, the phase count goes on until both clocks are high and
+  then rests at phase 0, the ``fc = 0`` level. From phases 1 to 4 it moves to
+  0 at once, from 5 to 10 it ends the ``bclk`` low phase and moves to 0, and
+  from 11 to 21 it ends the ``mclk`` low phase, with a whole ``bclk`` low
+  phase from 16 on. No phase is cut short, and a high phase may be stretched.
+  Both clocks rest at most 13 ``clk`` cycles after ``rst_n`` falls.
+* Until then the AFE controls and the TDM outputs change only on falling
+  edges, as in operation. ``tdm_data`` and ``tdm_fsync`` go low from the
+  first ``bclk`` falling edge, because the slots and the frame head are
+  cleared, and ``tdm_ovl`` holds. One ``clk`` cycle after the latest time at
+  which the clocks can come to rest, the boundary registers take their reset
   (``enable`` = 0, ``reset`` = 1, TDM outputs low). They change while both
-  clocks are high, a full low phase ahead of the next rising edge.
+  clocks are high, a whole low phase ahead of the next rising edge.
+* The AFE samples its controls only on ``mclk`` rising, so while ``mclk``
+  rests the modulators keep the controls of the last rising edge. They take
+  ``reset`` = 1 at the first rising edge after the release (``fc`` = 22),
+  and the register file holds it there until the host writes ``AFE_CTRL``.
 * The synchronizer releases no earlier than two ``clk`` cycles after both
-  clocks must rest. A pulse of ``rst_n`` shorter than 13 ``clk``
-  cycles therefore lengthens the reset, and the dividers leave it at phase 0
-  in step with ``fc``.
-* A count of the cycles spent out of the run forces phase 0 at that point,
-  which changes nothing in silicon and clears unknown values in simulation.
+  clocks must rest. A pulse of ``rst_n`` shorter than 13 ``clk`` cycles
+  therefore lengthens the reset, up to 15 ``clk`` cycles after the fall. The
+  dividers re-enter the run on the released output of the same synchronizer
+  that starts ``fc``, at phase 0 and in step with it.
+* A thermometer of the cycles spent out of the run (12 flops that shift in a
+  1 and clear in the run) forces phase 0 at its end. That changes nothing in
+  silicon and clears unknown values in simulation from any start state.
 
 Clocking
 --------

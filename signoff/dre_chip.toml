@@ -99,21 +99,24 @@ to = ["u_core.u_clocks.u_rst_sync.*"]
 modes = ["func"]
 reason = "the chip reset is released into clk through its two-flop synchronizer"
 
-# spi_sclk stands still while rst_n is low and until spi_cs_n falls after it, so the
-# SPI flops leave their reset with no clock edge near.
+# rst_n sets the SPI ignore flag at once and, with spi_cs_n high, holds the transfer
+# reset. Its release meets spi_sclk edges only in a transfer whose edges began before the
+# release, which the set flag ignores (no request, spi_miso low), or in an accepted
+# transfer, whose first edge the interface specification places at least its stated lead
+# time after rst_n rises at the pin.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 modes = ["func"]
-reason = "asynchronous reset of the SPI slave, released while spi_sclk is stopped as the SPI protocol requires"
+reason = "asynchronous set of the ignore flag and hold of the transfer reset; the release meets only edges of an ignored transfer, at which the flag takes its set value again, or the first edge of an accepted transfer, which the interface specification places at least its lead time after rst_n rises"
 
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_clocks.u_rst_sync.stage2"]
 to = ["u_core.u_spi.wr_toggle", "u_core.u_spi.rd_toggle"]
 modes = ["func"]
-reason = "the request toggles leave their reset with the synchronized chip reset, two clk cycles after rst_n rises, while spi_sclk is still stopped"
+reason = "the request toggles leave their reset with the synchronized chip reset, at most three clk cycles after rst_n rises; an ignored transfer raises no request then, and an accepted transfer's first spi_sclk edge comes after the lead time that the interface specification derives from those cycles and the rst_n delay chain"
 
 [[crossing]]
 scheme = "synchroniser"
