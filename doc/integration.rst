@@ -208,13 +208,17 @@ input like sg13g2_buf_4 and loads every output with 10 pF.
 Reset and start-up
 ------------------
 
-#. Hold ``rst_n`` low while ``clk`` runs. It asserts asynchronously and is
-   released through a two-flop synchronizer.
+#. Hold ``rst_n`` low while ``clk`` runs. It is released through a two-flop
+   synchronizer. ``mclk`` and ``tdm_bclk`` finish the low phase under way and
+   rest high, and from 14 ``clk`` cycles after the fall the AFE pins see
+   ``enable`` = 0 and ``reset`` = 1 and the TDM outputs are low. A pulse
+   shorter than 13 ``clk`` cycles lengthens the reset to 15 cycles.
 #. After the release the register file holds its reset values, the soft
    reset is set and the datapath is held. The TDM framing runs with zero
    slots.
-#. Load the coefficients over SPI. Leave at least one ``clk`` period between
-   ``spi_cs_n`` falling and the first ``spi_sclk`` rising edge.
+#. Load the coefficients over SPI. The first ``spi_sclk`` rising edge must
+   follow ``rst_n`` rising by at least 30 ns (130 ns after it fell) and
+   ``spi_cs_n`` falling by at least one ``clk`` period.
 #. Enable the AFE through ``AFE_CTRL`` and clear ``CTRL.SOFT_RESET``. A
    write-0 sweep then clears the history and look-ahead SRAMs (256 cycles),
    and the datapath starts at the next frame start.

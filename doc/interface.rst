@@ -54,7 +54,8 @@ Pins
    * - ``spi_miso``
      - out
      - IOPadOut16mA
-     - SPI data out, 0 outside the data phase of a read
+     - SPI data out, 0 outside the data phase of a read and while ``rst_n``
+       is low
    * - ``tdm_bclk``
      - out
      - IOPadOut16mA
@@ -130,8 +131,8 @@ is high during bit 0 only. ``tdm_ovl[c]`` changes together with bit 0 and holds
 for the frame. The outputs are valid 36 ns before ``tdm_bclk`` rises at its
 pad, and the frame repeats every 1,408 ``clk`` cycles.
 
-While the datapath is held (soft reset, BIST, the clear sweep and the first
-two processing frames) the framing runs, every slot carries zero and
+While the datapath is held (soft reset, BIST, the clear sweep) and in its
+first two processing frames, the framing runs, every slot carries zero and
 ``tdm_ovl`` is low. The frame being transmitted when the soft reset is set
 finishes with its data.
 
@@ -143,8 +144,9 @@ the rising edge). A transfer starts with ``spi_cs_n`` falling and an 8-bit
 command, MSB first: bit 7 is 1 for a read and 0 for a write, bits 6:0 are the
 register address. A write continues with 24-bit data words, MSB first. A read
 has 8 dummy clocks after the command, then 24-bit words, MSB first. After each
-complete word the address increments, except at ``COEF_DATA``, where
-``COEF_ADDR`` increments instead and the SPI address stays.
+complete word the address increments, wrapping from 0x7F to 0x00, except at
+``COEF_DATA``, where ``COEF_ADDR`` increments instead and the SPI address
+stays.
 
 Counting ``spi_sclk`` rising edges from 1 after ``spi_cs_n`` falls, bit ``j``
 (23 to 0) of read word ``w`` is sampled by the master on edge
@@ -161,6 +163,37 @@ state at once. A write word cut short by ``spi_cs_n`` rising is discarded,
 and a complete word is written even when ``spi_cs_n`` rises before the
 ``clk`` domain has taken it. Consecutive complete words may arrive every 24
 ``spi_sclk`` periods at 20 MHz.
+
+While ``rst_n`` is low the slave ignores every transfer, and also the rest of
+a transfer under way when ``rst_n`` rises. ``spi_miso`` is 0 while ``rst_n``
+is low and through the rest of an ignored transfer. ``spi_cs_n`` high resets
+the transfer state while ``rst_n`` is low too, so a transfer whose
+``spi_cs_n`` falls before or while ``rst_n`` is low is accepted when its
+first edge comes after ``rst_n`` rises.
+
+The first ``spi_sclk`` rising edge of a transfer must follow ``rst_n`` rising
+at its pin by at least 30 ns, and ``rst_n`` falling by at least 130 ns. An
+earlier edge can meet the ignore flag still set, which drops the whole
+transfer, or the request toggles still held in reset, which loses its opening
+request. The figures come from the release path:
+
+* ``rst_n`` reaches the reset synchronizer and every SPI flop through its
+  pad and delay chain within one ``clk`` period (7.4 ns), the
+  ``set_max_delay`` that sign-off holds it to.
+* The synchronizer's output rises at the second ``clk`` edge after that, at
+  most 22.2 ns after the pin.
+* It reaches the request toggles within one more period (the
+  ``set_max_delay`` from ``clk`` to ``spi_sclk``), 29.6 ns after the pin.
+* A pulse of ``rst_n`` shorter than 13 ``clk`` cycles holds the synchronizer
+  for up to 16 cycles after the fall (``plan.rst``, resets), which with the
+  same path gives 126 ns.
+
+The layout figures of these paths are in ``runs/reset_ports.rst``.
+
+The last request of a transfer and the opening request of the next cross into
+``clk`` through the same toggle and held address, which take at most four
+``clk`` cycles (30 ns). ``spi_cs_n`` must therefore stay high for at least
+50 ns between transfers.
 
 Registers
 ---------
@@ -259,7 +292,8 @@ the clamped value, and a requested change shows only once it has been
 applied (``plan.rst``, settings applied at a frame start). While the datapath
 is held, ``L``, ``RAMP`` and ``ACTIVE_SET`` read 0. ``LMS_WEIGHT`` reads the
 weight at the time the read request reaches the ``clk`` domain, and 0 when
-``LMS_SEL`` selects a weight above 8.
+``LMS_SEL`` selects a weight above 8. While the datapath is held,
+``LMS_WEIGHT`` reads the start weights.
 
 Coefficient port
 ~~~~~~~~~~~~~~~~
@@ -267,18 +301,29 @@ Coefficient port
 A write to ``COEF_DATA`` is held in one register and written to the ``coef``
 SRAM at word ``COEF_ADDR`` at the next free ``coef`` cycle, at most 129
 ``clk`` cycles later while the datapath runs and at once while it is held.
-``COEF_ADDR`` then increments, also after a refused write. While the datapath
-runs, a write aimed at the active set is refused when it reaches its write
-slot, where the active set is checked, and ``STATUS.COEF_ERR`` is set. While the datapath is held both
-sets accept writes. During BIST every coefficient write is refused and sets
+``COEF_ADDR`` then increments, also after a refused write. The datapath runs
+from processing frame 0 on. While it runs, a write aimed at the active set is
+refused when it reaches its write slot, where the active set is checked, and
+``STATUS.COEF_ERR`` is set. While the datapath is held both sets accept
+writes. During BIST every coefficient write is refused and sets
 ``COEF_ERR``.
 
 A read of ``COEF_DATA`` returns the word that was fetched from ``COEF_ADDR``
-after its last change. The fetch takes the next free ``coef`` cycle, so the
-word is ready at most 1 us after ``COEF_ADDR`` was written or incremented.
-Within a burst read each next word has 24 ``spi_sclk`` periods. After a write
-to ``COEF_ADDR``, the host must keep ``spi_cs_n`` high for at least 400 ns
-before the transfer that reads ``COEF_DATA``.
+after its last change. A fetch takes the next free ``coef`` cycle that no
+write claims, and a fetch still waiting when ``COEF_ADDR`` changes takes its
+cycle first and is discarded. While the datapath runs, the word is therefore
+ready at most 258 ``clk`` cycles (1.91 us) after ``COEF_ADDR`` was written or
+incremented. Within a burst read each next word has 24 ``spi_sclk`` periods,
+and no write is waiting then.
+
+Before the transfer that reads ``COEF_DATA``, the host must keep ``spi_cs_n``
+high for at least 1.2 us after a write to ``COEF_ADDR`` and at least 2.2 us
+after a write to ``COEF_DATA``. The read loads word 0 on edge 16, at least
+757 ns after ``spi_cs_n`` falls. A written word reaches ``clk`` within three
+cycles (22 ns) of its last edge, and a ``COEF_DATA`` word waits up to 129
+cycles (954 ns) for its write slot before ``COEF_ADDR`` increments. The
+fetched word is then ready at most 1.93 us after the last edge of a
+``COEF_ADDR`` write and 2.89 us after that of a ``COEF_DATA`` write.
 
 Set select and datapath settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,19 +370,21 @@ Where requests meet
      - the datapath is held at once, its output goes to zero from the next
        frame, and the SRAMs are zero afterwards
    * - SPI traffic during BIST
-     - register reads and writes proceed; coefficient writes are refused
-       with ``COEF_ERR``; ``CTRL.SOFT_RESET`` cannot be cleared until BIST is
-       done
+     - register reads and writes proceed, but coefficient writes are refused
+       with ``COEF_ERR``. A ``CTRL`` write that clears ``SOFT_RESET`` leaves
+       it set, and the host clears it after ``BIST_DONE``
    * - a second ``BIST_START`` during BIST
      - ignored
    * - ``BIST_START`` during the clear sweep after a release
-     - BIST waits for the sweep to end, then runs
+     - BIST waits for the sweep to end, then runs. ``BIST_BUSY`` is set from
+       the write on, also while BIST waits, and coefficient writes in that
+       wait are refused with ``COEF_ERR``
    * - SPI transfer while ``rst_n`` is low
      - ignored, and so is the rest of a transfer under way when ``rst_n``
        rises; the next transfer after ``spi_cs_n`` high works
-   * - ``spi_cs_n`` falls while ``rst_n`` is low and the first ``spi_sclk``
-       edge comes after ``rst_n`` rises
-     - the transfer is accepted, since nothing of it was lost
+   * - ``spi_cs_n`` falls before or while ``rst_n`` is low and the first
+       ``spi_sclk`` edge comes after ``rst_n`` rises
+     - the transfer is accepted, since no edge was lost
    * - SPI during soft reset
      - every register works; coefficient writes are granted every cycle
    * - ``spi_cs_n`` high in the middle of a word

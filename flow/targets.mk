@@ -43,3 +43,14 @@ report_targets_fault:
 	  if [ $$status -ne $$expected ]; then echo "fault $$case: report_targets exited with $$status, expected $$expected"; exit 1; fi; \
 	  grep -q "$$message" $$log || { echo "fault $$case: '$$message' not reported"; exit 1; }; \
 	done
+
+# The paths that set the least time from rst_n rising to the first spi_sclk edge of a
+# transfer (doc/interface.rst), at the slow corner on sign-off's extraction.
+.PHONY: lead_time
+lead_time:
+	mkdir -p build/signoff/lead_time
+	MODE=func CORNER=slow FINAL_ODB=$(abspath $(FINAL_ODB)) SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT)) \
+	  openroad -no_init -exit -threads $(TARGETS_THREADS) $(FLOW_MK_DIR)/lead_time.tcl \
+	  > build/signoff/lead_time/func_slow.log 2>&1; status=$$?; \
+	grep -e "^lead_time:" -e "data arrival time" -e "^Startpoint" -e "^Endpoint" build/signoff/lead_time/func_slow.log; \
+	[ $$status -eq 0 ] && grep -q "^lead_time: done" build/signoff/lead_time/func_slow.log
