@@ -17,17 +17,22 @@ module dre_clocks (
 );
 
 // RESET SYNCHRONIZER
-// The release waits until both divided clocks rest, so that a short rst_n pulse
-// cannot leave the dividers out of step with the frame counters.
+// The release also waits until both divided clocks rest, so that a short rst_n
+// pulse cannot leave the dividers out of step with the frame counters. The
+// ready flag clears at the first clk edge of every reset and is set again one
+// edge after the dividers must rest, after the boundary reset has asserted.
+wire rst_synced_n;
 wire rst_released_n;
-wire divider_settled;
+reg  divider_ready;
 
 dre_sync u_rst_sync (
   .clk   (clk),
   .rst_n (rst_n),
-  .d     (rst_released_n | divider_settled),
-  .q     (rst_released_n)
+  .d     (1'b1),
+  .q     (rst_synced_n)
 );
+
+assign rst_released_n = rst_synced_n & divider_ready;
 
 assign rst_sync_n = test_mode ? rst_n : rst_released_n;
 
@@ -92,7 +97,6 @@ dre_sync u_run_sync (
 );
 
 assign divider_run = rst_released_n | run_held;
-assign divider_settled = drain[10];
 assign boundary_rst_n = test_mode ? rst_n : (rst_released_n | ~drain[11]);
 
 always @(*) begin
@@ -107,6 +111,7 @@ always @(*) begin
 end
 
 always @(posedge clk) begin
+  divider_ready <= (rst_synced_n & divider_ready) | drain[11];
   if (divider_run)
     drain <= 12'd0;
   else

@@ -134,7 +134,7 @@ reason = "held request words, taken into clk only when the synchronized toggle s
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_regs.rd_data"]
-to = ["u_core.u_spi.shift_out", "u_core.u_spi.spi_miso"]
+to = ["u_core.u_spi.shift_out", "u_core.u_spi.miso_q"]
 modes = ["func"]
 reason = "read data held stable by the SPI protocol before the spi_sclk edge that loads it"
 
