@@ -309,7 +309,8 @@ or ``tdm_bclk`` short:
   and the register file holds it there until the host writes ``AFE_CTRL``.
 * The synchronizer releases no earlier than two ``clk`` cycles after both
   clocks must rest. A pulse of ``rst_n`` shorter than 13 ``clk`` cycles
-  therefore lengthens the reset, up to 15 ``clk`` cycles after the fall. The
+  therefore lengthens the reset, up to 15 ``clk`` cycles after the fall (16
+  when the dividers' synchronizer resolves a cycle late). The
   dividers re-enter the run on the released output of the same synchronizer
   that starts ``fc``, at phase 0 and in step with it.
 * A thermometer of the cycles spent out of the run (12 flops that shift in a
