@@ -307,12 +307,13 @@ or ``tdm_bclk`` short:
   rests the modulators keep the controls of the last rising edge. They take
   ``reset`` = 1 at the first rising edge after the release (``fc`` = 22),
   and the register file holds it there until the host writes ``AFE_CTRL``.
-* The synchronizer releases no earlier than two ``clk`` cycles after both
-  clocks must rest. A pulse of ``rst_n`` shorter than 13 ``clk`` cycles
+* A ready flag after the synchronizer clears at the first ``clk`` edge of
+  every reset and holds the released reset low until two ``clk`` cycles after
+  both clocks must rest. A pulse of ``rst_n`` shorter than 13 ``clk`` cycles
   therefore lengthens the reset, up to 15 ``clk`` cycles after the fall (16
-  when the dividers' synchronizer resolves a cycle late). The
-  dividers re-enter the run on the released output of the same synchronizer
-  that starts ``fc``, at phase 0 and in step with it.
+  when the dividers' synchronizer resolves a cycle late). The dividers
+  re-enter the run on the same released reset that starts ``fc``, at phase 0
+  and in step with it.
 * A thermometer of the cycles spent out of the run (12 flops that shift in a
   1 and clear in the run) forces phase 0 at its end. That changes nothing in
   silicon and clears unknown values in simulation from any start state.
