@@ -113,10 +113,10 @@ reason = "asynchronous set of the ignore flag and hold of the transfer reset; th
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_clocks.u_rst_sync.stage2"]
+from = ["u_core.u_clocks.u_rst_sync.stage2", "u_core.u_clocks.divider_ready"]
 to = ["u_core.u_spi.wr_toggle", "u_core.u_spi.rd_toggle"]
 modes = ["func"]
-reason = "the request toggles leave their reset with the synchronized chip reset, at most three clk cycles after rst_n rises; an ignored transfer raises no request then, and an accepted transfer's first spi_sclk edge comes after the lead time that the interface specification derives from those cycles and the rst_n delay chain"
+reason = "the request toggles leave their reset with the released chip reset (the synchronizer and the dividers' ready flag), at most three clk cycles after rst_n rises or 16 after a pulse shorter than 13; an ignored transfer raises no request then, and an accepted transfer's first spi_sclk edge comes after the lead time that the interface specification derives from those cycles and the rst_n delay chain"
 
 [[crossing]]
 scheme = "synchroniser"
