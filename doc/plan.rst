@@ -424,7 +424,7 @@ pays for any group of more than a few flip-flops that loads in most cycles
 less than half the time. The groups above hold 16 to 792 flip-flops. The
 registers left on ``clk`` are the sequencers and counters, the FIR lane and
 the schedule registers that change in most cycles, the CIC input stage, the
-dividers and the synchronizers, 811 flip-flops in all.
+dividers with their phase count and the synchronizers, 831 flip-flops in all.
 
 Timing budgets
 --------------
