@@ -119,7 +119,7 @@ if {[catch {
   }
   set spi_pins [async_pins u_core/u_spi/*]
   set sync_pins [async_pins u_core/u_clocks/u_rst_sync/*]
-  set toggle_pins [async_pins u_core/u_spi/*_toggle*]
+  set toggle_pins [async_pins "u_core/u_spi/*_toggle\$*"]
   set stage2 [get_cells u_core/u_clocks/u_rst_sync/stage2]
   if {[llength $stage2] != 1} { fail "no u_core/u_clocks/u_rst_sync/stage2" }
 

@@ -76,3 +76,37 @@ Short pulses of ``rst_n`` now lengthen the chip's reset to 15 ``clk`` cycles
 after the fall, with ``tdm_bclk`` high, so the bench's existing check of the
 ``tdm_bclk`` period starts 16 cycles after ``rst_n`` falls instead of at its
 rise. Not run: gate-level runs of the new cases outside signoff's ``gatesim``.
+
+Lead time after rst_n on the release 1.3 layout
+-----------------------------------------------
+
+``make lead_time`` on the final database of the release 1.3 run (fresh clone,
+design files of ``fb9ff00``), slow corner, sign-off's extraction,
+``func.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - arrival
+     - bound in the interface derivation
+   * - ``rst_n`` pin to the worst SPI reset pin (``shift_out[4]``), pad and
+       five delay cells included
+     - 6.11 ns
+     - 7.4 ns
+   * - ``rst_n`` pin to the reset synchronizer (``stage2``)
+     - 4.20 ns
+     - 7.4 ns
+   * - ``stage2`` clock pin to the ``wr_toggle`` reset pin (through the ready
+       flag's gate and the reset tree)
+     - 3.43 ns, recovery 0.30 ns
+     - 7.4 ns
+   * - ``spi_sclk`` latency at the SPI flops
+     - 1.33 to 1.56 ns
+     - 0 (not counted)
+
+With these figures the toggles leave their reset at most 4.20 + 2 x 7.398 +
+3.43 + 0.30 = 22.7 ns after ``rst_n`` rises at the pin, against the 30 ns
+that ``doc/interface.rst`` requires of the host. The path to the toggles
+carries one hold buffer (``hold15382``, 0.72 ns) that the ECO placed for the
+boundary reset's removal check against ``bclk``.
