@@ -229,7 +229,7 @@ contents survive ``rst_n``, but BIST and the clear sweep overwrite them.
 Scan and BIST access
 --------------------
 
-Four scan chains of 1,939 flops each run from ``scan_in[3:0]`` (west slots 1
+Four scan chains of 1,943 or 1,944 flops run from ``scan_in[3:0]`` (west slots 1
 to 4) to ``scan_out[3:0]`` (south slots 1 to 4). Set ``test_mode`` = 1 and
 shift with ``scan_en`` = 1 at up to 25 MHz. ``shift.sdc`` times the scan
 inputs as arriving up to 10 ns after the ``clk`` pin edge and the scan

@@ -218,15 +218,27 @@ proc diodes {block} {
 # session so left one net open into sign-off (one diode, check_antennas clean, no route
 # after it). Routing follows every inserted diode, and any net still without wires
 # stops the stage.
+# The route after the diodes can make a new violation on another net (release 1.3's run
+# left a clock net at ratio 204.7 against 200), so repair and route repeat until the
+# check after a route is clean, and the stage stops otherwise.
 if {$rerouted > 0} {
   route_changed $block
-  set before_diodes [diodes $block]
-  repair_antennas -iterations $::env(ANTENNA_REPAIR_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-  set inserted [expr {[diodes $block] - $before_diodes}]
-  set violations [check_antennas]
-  puts "eco: $inserted diodes inserted, $violations antenna violations, [llength [open_nets $block]] nets without wires"
-  if {$inserted > 0 || $violations > 0 || [llength [open_nets $block]] > 0} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set before_diodes [diodes $block]
+    repair_antennas -iterations $::env(ANTENNA_REPAIR_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    set inserted [expr {[diodes $block] - $before_diodes}]
+    set violations [check_antennas]
+    puts "eco: round $round, $inserted diodes inserted, $violations antenna violations, [llength [open_nets $block]] nets without wires"
+    if {$inserted == 0 && $violations == 0 && [llength [open_nets $block]] == 0} {
+      break
+    }
     route_changed $block
+    if {[check_antennas] == 0} {
+      break
+    }
+  }
+  if {[check_antennas] > 0} {
+    error "eco: antenna violations left after routing"
   }
 }
 set open [open_nets $block]
