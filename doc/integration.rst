@@ -289,52 +289,41 @@ slow corner and 0.88 at the fast one. There is no crosstalk delay analysis.
 
    * - figure
      - value
-     - run
    * - power, workload, typical corner
-     - 51.8 mW
-     - signoff ``power``, release 1.1 run
+     - 25.2 mW
    * - static IR drop VDD, 1x / 1.25x
-     - 0.331% (3.97 mV) / 0.414%
-     - signoff ``ir``, ``make ir_report``, release 1.1 run
+     - 0.232% (2.78 mV) / 0.290%
    * - static IR drop VSS, 1x / 1.25x
-     - 0.340% (4.08 mV) / 0.425%
-     - signoff ``ir``, ``make ir_report``, release 1.1 run
+     - 0.228% (2.74 mV) / 0.286%
    * - IR drop at clock-tree cells, 1.25x
-     - 0.425%
-     - ``make report_ir``, release 1.1 run
+     - 0.290%
    * - setup WNS, ``func``, slow / typical / fast
-     - +0.379 / +2.485 / +3.288 ns
-     - signoff ``slack``, release 1.1 run
+     - +0.218 / +2.628 / +3.374 ns
    * - hold WNS, ``func``, slow / typical / fast
-     - +0.127 / +0.105 / +0.058 ns
-     - signoff ``slack``, release 1.1 run
+     - +0.101 / +0.061 / +0.038 ns
    * - setup WNS, ``shift``, slow / typical / fast
-     - +1.207 / +4.494 / +6.201 ns
-     - signoff ``slack``, release 1.1 run
+     - +1.059 / +4.408 / +6.149 ns
    * - hold WNS, ``shift``, slow / typical / fast
-     - +0.127 / +0.105 / +0.058 ns
-     - signoff ``slack``, release 1.1 run
+     - +0.101 / +0.061 / +0.038 ns
    * - setup at the slow corner with the 1.25x IR drop as a derate,
        ``func`` / ``shift``
-     - +0.134 / +0.946 ns
-     - ``make sta_ir``, release 1.1 run
+     - +0.043 / +0.879 ns
    * - hold at the fast corner with the IR derate, ``func`` / ``shift``
-     - +0.050 / +0.050 ns
-     - ``make sta_ir``, release 1.1 run
+     - +0.028 / +0.028 ns
    * - ``clk`` insertion delay / register skew, slow corner
-     - 2.951 / 0.502 ns
-     - ``make report_clocks``, release 1.1 run
+     - 2.795 / 0.570 ns
    * - DRC
      - clean (the kit's 947 bond-pad markers not counted)
-     - signoff ``drc``, release 1.1 run
 
-The release 1.1 run is ``make signoff`` from a fresh clone
-(``runs/closure.rst``). Its verdict is SIGNOFF OPEN, with only the bond-pad
-row of ``routing`` open. With the IR derate, every mode keeps positive slack;
-the tightest path is ``look1``'s read data into the BIST compare, +0.134 ns at
-the slow corner (``runs/ir_timing.rst``). Release 1.0 missed there by 0.052
-ns. In shift mode the worst paths at the slow corner are the TDM outputs with
-10 pF (+1.207 ns), which the tester strobes 10 ns before the next 40 ns edge.
+Every figure comes from the release 1.3 run (``runs/closure.rst``, "Release
+1.3: reset at the ports"): signoff's ``power``, ``ir``, ``slack`` and ``drc``,
+and the own reports ``make report_ir``, ``make sta_ir`` and ``make
+report_clocks``. That run is not signed off: ``antenna`` failed on one clock
+net, besides the bond-pad row of ``routing``. With the IR derate every mode
+keeps positive slack; the tightest path is ``hist3``'s read data into the
+BIST compare at the slow corner. In shift mode the worst paths at the slow
+corner are the TDM outputs with 10 pF (+1.059 ns), which the tester strobes
+10 ns before the next 40 ns edge.
 
 Noise measures around the AFE
 -----------------------------
@@ -351,7 +340,7 @@ Noise measures around the AFE
 * The analog pads face their AFE pins, so each analog wire runs straight
   across the 40 um gap between pad and macro.
 * Clock buffers are no denser next to the keep-out than elsewhere. In the
-  release 1.1 run the tree has 2,024 buffers, 778 per mm2 over the L and 542
+  release 1.3 run the tree has 2,269 buffers, 872 per mm2 over the L and 556
   per mm2 within 100 um of the keep-out, none on it (``make report_clocks``
   fails above twice the average).
 * ``mclk`` is the only clock that enters the AFE, and it is held low in test

@@ -953,3 +953,105 @@ Left open
   input from the register file), +0.045 ns with the IR derate.
 * Mutant survivors 109 (the locked bench's BIST restart gap) and 21 (an
   unused extra gate opening), as in ``doc/design_review.rst``.
+
+Release 1.3: reset at the ports
+-------------------------------
+
+Release 1.3 mends the chip reset at the ports (``doc/design_review.rst``,
+"Fifth round"; the bench cases in ``runs/reset_ports.rst``). The run: a fresh
+clone of ``fb9ff00`` with an empty ``build/`` and the lock beside it, 14
+threads, started at 15:49 on 2026-12-22, with the function checks, a gate
+simulation and crossing trials running beside it until 16:45. ``make all``
+(flow, ECO, GDS, views) took 8,387 s; the ECO's routed database was written
+at 17:55. ``signoff run --only bench,placement,slack,power,routing,exceptions,size
+--record`` then wrote ``runs/signoff.csv`` from that database (commit
+``fd26e98``), the clone was fast-forwarded to it (records, documents, the
+crossing entries and the gating reference; no design or flow input), and the
+sign-off stage of ``make signoff`` ran: 4,437 s, ``drc`` 4,425 s and ``lvs``
+1,695 s among it, with ``make bist_final`` beside it.
+
+Verdict: **SIGNOFF FAIL**, 28 checks passed, ``antenna`` failed, ``routing``
+open on its ``tool:`` row only, ``record`` 17 of 17. The sixteen own reports
+then ran (``make -k -j 6``, 647 s) and all passed: ``sta_ir`` +0.043 ns setup
+(x1.0217) and +0.028 ns hold (x1.0171) in ``func``; ``report_ir`` 0.290% /
+0.286% at 1.25x; ``report_clocks`` ``clk`` skew 0.570 ns and insertion
+2.795 ns, SRAM offsets 0.139 to 0.391 ns; ``scan_sim_final`` chains of 1,944
+and 3 x 1,943; ``check_views`` 14 of 14; ``gating_compare`` 12 of 12.
+``make bist_final`` passed beside the sign-off stage, and ``make lead_time``
+gives the figures in ``runs/reset_ports.rst``.
+
+::
+
+    FAIL  antenna      0 of 1 items passed, 88 s
+            fail nets: 1 nets break an antenna rule: clk_branch_011010_1_net on Metal4 at
+            u_core/hist2/u_clock_gate/gate/CLK (ratio 204.73, at most 200.00)
+    PASS  slack        42 of 42 items passed, 160 s
+    PASS  lvs          28 of 28 items passed, 1695 s
+    PASS  drc          3 of 3 items passed, 4425 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL dre_chip (not signed off): 28 passed; failed: antenna; open: routing;
+    not applicable: frozen, rebuilt, levels, faults
+
+Cause of the antenna miss. The last ECO session (``5_6_eco_setup.log``)
+found 3 violations after its repair, inserted 4 diodes, routed the changed
+nets, and then placed fillers. Its closing ``check_antennas`` found 1 net
+violation made by that route, but the session only wrote the check to a
+report. ``flow/eco.tcl`` now repeats repair and routing until the check after
+a route is clean and stops the stage otherwise (``a3fdc97``). On a copy of
+that session's input (``5_eco_fast.odb`` of the release clone) the fixed
+session took two rounds (4 diodes, one violation left by the route, 4 more
+diodes) and its checks after routing and after fillers found 0 net and 0 pin
+violations; setup at its IR factor ended at -0.042 ns as in the run. It has
+not been in a full run.
+
+The ECO's first session also showed how the route after diodes can move
+timing: before it, setup at the IR factor 1.032 was +0.032 ns; after its 69
+rerouted nets and 21 diodes, -1.146 ns at 849 recovery endpoints of the reset
+tree (``u_lms`` ring taps). The last session's repair brought it to -0.041 ns
+(one endpoint, ``engine[3].group_bad[3]``). Sign-off, without the IR factor,
+gives +0.218 ns.
+
+Release 1.2 against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (``1e4f428``)
+     - release 1.3 (``fd26e98``)
+   * - verdict
+     - SIGNOFF OPEN, ``tool:`` row only
+     - SIGNOFF FAIL, ``antenna`` (1 net) besides the ``tool:`` row
+   * - power, typical
+     - 25.520 mW
+     - 25.191 mW
+   * - setup ``func`` slow / typ / fast
+     - +0.408 / +2.578 / +3.346 ns
+     - +0.218 / +2.628 / +3.374 ns
+   * - setup ``shift`` slow
+     - +1.132 ns
+     - +1.059 ns
+   * - hold slow / typ / fast (both modes)
+     - +0.199 / +0.127 / +0.054 ns
+     - +0.101 / +0.061 / +0.038 ns
+   * - logic cells / registers
+     - 31,518 / 7,767
+     - 31,514 / 7,787
+   * - placed cells, cell area, L utilization
+     - 42,121, 834,138 um2, 52.5%
+     - 42,028, 833,367 um2, 52.4%
+   * - wire
+     - 2.53 m
+     - 2.549 m
+   * - scan chains
+     - 1,940 / 1,939 / 1,939 / 1,939
+     - 1,944 / 1,943 / 1,943 / 1,943
+   * - mutants
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+   * - DRC, LVS
+     - 0 markers, 28 of 28
+     - 0 markers, 28 of 28
+   * - BIST on the final netlist
+     - pass
+     - pass

@@ -3,8 +3,8 @@ Static IR drop at the power-virus load
 
 This file is written by ``flow/ir_report.py`` (``make ir_report``) from the sign-off solve in
 ``build/signoff/dre_chip/ir`` and the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 013a9bfa41a6, the one that
-sign-off ran on), with the repository at commit 1e4f428. Edit the script, not this file.
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 bcf2bb334951, the one that
+sign-off ran on), with the repository at commit fd26e98. Edit the script, not this file.
 
 The solve
 ---------
@@ -12,8 +12,8 @@ The solve
 Sign-off's ``ir`` check solves each core rail as a resistive network with OpenROAD's PSM. The load
 is each instance's average power on the power-virus workload (run ``test=workload``, mode ``func``)
 from the sign-off power analysis at the ``typ_1p20V_25C`` corner with extracted parasitics. The chip
-draws 25.5 mW there, of which the pads take 1.80 mW. The pads' own current is left out, so each rail
-carries 23.7 mW at 1.2 V (19.8 mA). Each rail is fed at the bond pads of its six supply pads, on
+draws 25.2 mW there, of which the pads take 1.80 mW. The pads' own current is left out, so each rail
+carries 23.4 mW at 1.2 V (19.5 mA). Each rail is fed at the bond pads of its six supply pads, on
 TopMetal2, from ideal sources. Layer and via resistances are the kit's.
 
 A static solve is linear in the load current, so every drop at 1.25 times the power-virus power is
@@ -32,19 +32,19 @@ same rails. Where a filler and a cell that draws current drop the same, the cell
      - limit
      - where
    * - VDD
-     - 149,906
-     - 2.68 mV (0.223%)
-     - 3.35 mV (0.279%)
+     - 150,402
+     - 2.78 mV (0.232%)
+     - 3.48 mV (0.290%)
      - 2.0%
-     - ``clkdelay_69`` (sg13g2_buf_2) at (694, 526), west arm, south end
+     - ``clkbuf_0_clk_branch_000010_1_net`` (sg13g2_buf_16) at (709, 510), west arm, south end
    * - VSS
-     - 149,897
-     - 2.73 mV (0.227%)
-     - 3.41 mV (0.284%)
+     - 150,393
+     - 2.74 mV (0.228%)
+     - 3.43 mV (0.286%)
      - 2.0%
-     - ``clkdelay_68`` (sg13g2_buf_2) at (699, 530), west arm, south end
+     - ``clkdelay_72`` (sg13g2_buf_2) at (702, 507), west arm, south end
 
-The solver's own logs give 2.68 mV on VDD and 2.73 mV on VSS as the worst drops.
+The solver's own logs give 2.78 mV on VDD and 2.74 mV on VSS as the worst drops.
 
 By region
 ---------
@@ -65,33 +65,33 @@ of the L above the keep-out and outside the zone. Each figure is the worst termi
      - where
    * - inner corner
      - 0.238%
-     - ``clkdelay_6`` (sg13g2_buf_2) at (934, 972)
-     - 0.232%
-     - ``u_core/u_cic/ring[393]$_DFF_PN0_`` (sg13g2_sdfrbpq_1) at (807, 968)
-   * - west arm, south end
-     - 0.279%
-     - ``clkdelay_69`` (sg13g2_buf_2) at (694, 526)
-     - 0.284%
-     - ``clkdelay_68`` (sg13g2_buf_2) at (699, 530)
-   * - west arm, north part
-     - 0.239%
-     - ``clkbuf_1_1__f_clk_branch_010000_1_net`` (sg13g2_buf_4) at (748, 971)
+     - ``clkdelay_59`` (sg13g2_buf_2) at (842, 1,069)
      - 0.243%
-     - ``clk_trunk_start_1`` (sg13g2_buf_16) at (495, 1,134)
+     - ``FILLER_163_916`` (sg13g2_fill_4) at (801, 983)
+   * - west arm, south end
+     - 0.290%
+     - ``clkbuf_0_clk_branch_000010_1_net`` (sg13g2_buf_16) at (709, 510)
+     - 0.286%
+     - ``clkdelay_72`` (sg13g2_buf_2) at (702, 507)
+   * - west arm, north part
+     - 0.238%
+     - ``clkbuf_2_1_0_u_core/u_cic/ring_clk`` (sg13g2_buf_16) at (773, 963)
+     - 0.244%
+     - ``clkdelay_155`` (sg13g2_buf_2) at (717, 983)
    * - north arm
-     - 0.097%
-     - ``clkdelay_32`` (sg13g2_buf_2) at (1,691, 1,803)
-     - 0.089%
-     - ``clk_branch_111111_1`` (sg13g2_buf_16) at (1,696, 1,800)
+     - 0.106%
+     - ``FILLER_308_2751`` (sg13g2_fill_8) at (1,682, 1,531)
+     - 0.092%
+     - ``FILLER_310_2748`` (sg13g2_fill_8) at (1,681, 1,535)
    * - AFE supply pins
-     - 0.182%
+     - 0.178%
      - ``u_afe`` (dre_afe) at (1,310, 361)
-     - 0.156%
+     - 0.152%
      - ``u_afe`` (dre_afe) at (1,290, 361)
    * - pad ring
      - 0.020%
      - ``pad_vss_0`` (sg13g2_IOPadVss) at (294, 1,509)
-     - 0.031%
+     - 0.030%
      - ``IO_FILL_IO_WEST_8_45`` (sg13g2_Filler200) at (304, 1,342)
 
 SRAM supply pins
@@ -110,29 +110,29 @@ is not in the model. Figures at 1.25x.
      - VSS!
      - stripes (VDD!, VDDARRAY!, VSS!)
    * - ``u_core/coef/macro``
-     - 0.236%
-     - 0.213%
-     - 0.248%
+     - 0.229%
+     - 0.207%
+     - 0.242%
      - 36 / 32 / 36
    * - ``u_core/hist0/macro``
-     - 0.218%
-     - 0.216%
-     - 0.216%
+     - 0.213%
+     - 0.210%
+     - 0.211%
      - 36 / 32 / 36
    * - ``u_core/hist1/macro``
-     - 0.186%
-     - 0.183%
-     - 0.175%
+     - 0.181%
+     - 0.179%
+     - 0.171%
      - 36 / 32 / 36
    * - ``u_core/hist2/macro``
-     - 0.232%
-     - 0.232%
-     - 0.243%
+     - 0.224%
+     - 0.224%
+     - 0.235%
      - 36 / 32 / 36
    * - ``u_core/hist3/macro``
-     - 0.200%
-     - 0.200%
-     - 0.196%
+     - 0.194%
+     - 0.194%
+     - 0.190%
      - 36 / 32 / 36
    * - ``u_core/look0/macro``
      - 0.036%
@@ -140,25 +140,25 @@ is not in the model. Figures at 1.25x.
      - 0.037%
      - 52 / 48 / 52
    * - ``u_core/look1/macro``
-     - 0.084%
-     - 0.079%
-     - 0.051%
+     - 0.083%
+     - 0.078%
+     - 0.050%
      - 52 / 48 / 52
    * - ``u_core/look2/macro``
-     - 0.039%
+     - 0.038%
      - 0.029%
      - 0.036%
      - 52 / 48 / 52
    * - ``u_core/look3/macro``
+     - 0.081%
      - 0.080%
-     - 0.080%
-     - 0.072%
+     - 0.073%
      - 52 / 48 / 52
 
 Clock cells
 -----------
 
-The database holds 2,466 cells that drive a clock net: tree buffers, clock gates, muxes and
+The database holds 2,377 cells that drive a clock net: tree buffers, clock gates, muxes and
 inverters. The clock pads are left out, as their current is.
 
 .. list-table::
@@ -169,13 +169,13 @@ inverters. The clock pads are left out, as their current is.
      - limit
      - where
    * - VDD
-     - 0.279%
+     - 0.290%
      - 1.5%
-     - ``clkdelay_69`` (sg13g2_buf_2) at (694, 526)
+     - ``clkbuf_0_clk_branch_000010_1_net`` (sg13g2_buf_16) at (709, 510)
    * - VSS
-     - 0.284%
+     - 0.286%
      - 1.5%
-     - ``clkdelay_68`` (sg13g2_buf_2) at (699, 530)
+     - ``clkdelay_72`` (sg13g2_buf_2) at (702, 507)
 
 Maps
 ----
@@ -217,16 +217,16 @@ matter here.
      - 1.36
      - 0.90
      - 1.22
-     - 0.341%
-     - 0.348%
+     - 0.355%
+     - 0.349%
    * - fast
      - 0.77
      - 1.10
      - 0.85
-     - 0.236%
-     - 0.240%
+     - 0.245%
+     - 0.241%
 
-The slow corner comes to 1.22 times the typical drop, still 5.8 times inside the 2.0% limit. The
+The slow corner comes to 1.22 times the typical drop, still 5.6 times inside the 2.0% limit. The
 fast corner draws more current through colder metal and drops less. These corner figures are
 estimates, not solves.
 
@@ -241,7 +241,7 @@ Left out and estimated
 - Dynamic drop. The load is the workload's average power, so current peaks at clock edges and the
   charge held in decoupling and well capacitance are not modelled.
 - The SRAMs' grids inside each macro, as above.
-- The AFE's digital supply current (0.0023 mW) comes from its abstract Liberty view, which is an
+- The AFE's digital supply current (0.0028 mW) comes from its abstract Liberty view, which is an
   estimate until the AFE has a characterized one.
 - Power, and so current, comes from typical-corner models only. The other corners are scaled from it
   as above.

@@ -2,8 +2,8 @@ Interface timing
 ================
 
 This file is written by ``flow/targets_table.py`` (``make report_targets``) from the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 013a9bfa41a6) with the parasitics of its sign-off run in
-``build/signoff/dre_chip``, with the repository at commit 1e4f428. Edit the scripts, not
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 bcf2bb334951) with the parasitics of its sign-off run in
+``build/signoff/dre_chip``, with the repository at commit fd26e98. Edit the scripts, not
 this file.
 
 Each mode is timed with its own SDC as sign-off times it: the kit Liberty of the corner, propagated
@@ -50,40 +50,40 @@ Results
      - ``shift`` setup, slow (ns)
      - ``shift`` hold, fast (ns)
    * - AFE inputs
-     - +77.070
-     - +81.536
+     - +77.162
+     - +81.477
      - not timed, ``u_afe/mclk`` at 0
      - not timed, ``u_afe/mclk`` at 0
    * - AFE outputs
-     - +77.050
-     - +81.322
+     - +76.979
+     - +81.400
      - not timed, ``u_afe/mclk`` at 0
      - not timed, ``u_afe/mclk`` at 0
    * - SPI inputs
-     - +1.173
-     - +25.113
-     - +27.348
-     - +0.149
+     - +1.260
+     - +25.196
+     - +27.377
+     - +0.143
    * - SPI output
-     - +18.731
-     - +2.282
-     - +21.432
-     - +2.781
+     - +17.681
+     - +2.469
+     - +20.446
+     - +2.947
    * - TDM outputs
-     - +6.367
-     - +36.711
-     - +1.132
-     - +22.714
+     - +6.396
+     - +36.710
+     - +1.059
+     - +22.758
    * - whole design (not judged)
-     - +0.408
-     - +0.054
-     - +1.132
-     - +0.054
+     - +0.218
+     - +0.038
+     - +1.059
+     - +0.038
    * - sign-off's ``slack``
-     - +0.408
-     - +0.054
-     - +1.132
-     - +0.054
+     - +0.218
+     - +0.038
+     - +1.059
+     - +0.038
    * - clock uncertainty
      - 0.220
      - 0.050
@@ -109,98 +109,98 @@ Worst endpoints
      - clocks
    * - ``func`` setup
      - AFE inputs
-     - +77.070
-     - ``u_core/u_afe_port/afe_enable[2]$_DFF_NN0_/Q``
-     - ``u_afe/enable[2]``
+     - +77.162
+     - ``u_core/u_afe_port/afe_enable[7]$_DFF_NN0_/Q``
+     - ``u_afe/enable[7]``
      - mod_clk to mod_clk
    * - ``func`` setup
      - AFE outputs
-     - +77.050
-     - ``u_afe/data_high[13]``
-     - ``u_core/u_afe_port/afe_word[13]$_DFF_NN0_/D``
+     - +76.979
+     - ``u_afe/data_low[12]``
+     - ``u_core/u_afe_port/afe_word[28]$_DFF_NN0_/D``
      - mod_clk to mod_clk
    * - ``func`` setup
      - SPI inputs
-     - +1.173
+     - +1.260
      - ``spi_mosi``
      - ``u_core/u_spi/rd_hold_addr[0]$_SDFFE_PN0P_/D``
      - spi_sclk to spi_sclk
    * - ``func`` setup
      - SPI output
-     - +18.731
-     - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
+     - +17.681
+     - ``u_core/u_spi/ignore$_DFFE_PN1N_/Q``
      - ``spi_miso``
      - spi_sclk to spi_sclk
    * - ``func`` setup
      - TDM outputs
-     - +6.367
-     - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
-     - ``tdm_data``
+     - +6.396
+     - ``u_core/u_tdm/tdm_ovl[1]$_DFFE_NN0P_/Q``
+     - ``tdm_ovl[1]``
      - bclk to tdm_bclk
    * - ``func`` hold
      - AFE inputs
-     - +81.536
-     - ``u_core/u_afe_port/afe_enable[3]$_DFF_NN0_/Q``
-     - ``u_afe/enable[3]``
+     - +81.477
+     - ``u_core/u_afe_port/afe_enable[0]$_DFF_NN0_/Q``
+     - ``u_afe/enable[0]``
      - mod_clk to mod_clk
    * - ``func`` hold
      - AFE outputs
-     - +81.322
+     - +81.400
      - ``u_afe/data_high[6]``
      - ``u_core/u_afe_port/afe_word[6]$_DFF_NN0_/D``
      - mod_clk to mod_clk
    * - ``func`` hold
      - SPI inputs
-     - +25.113
+     - +25.196
      - ``spi_cs_n``
-     - ``u_core/u_spi/spi_miso$_DFF_PN0_/RESET_B``
+     - ``u_core/u_spi/bit_count[0]$_DFF_PN0_/RESET_B``
      - spi_sclk to spi_sclk
    * - ``func`` hold
      - SPI output
-     - +2.282
-     - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
+     - +2.469
+     - ``u_core/u_spi/miso_q$_DFF_PN0_/Q``
      - ``spi_miso``
      - spi_sclk to spi_sclk
    * - ``func`` hold
      - TDM outputs
-     - +36.711
-     - ``u_core/u_tdm/tdm_fsync$_DFF_NN0_/Q``
-     - ``tdm_fsync``
+     - +36.710
+     - ``u_core/u_tdm/tdm_ovl[0]$_DFFE_NN0P_/Q``
+     - ``tdm_ovl[0]``
      - bclk to tdm_bclk
    * - ``shift`` setup
      - SPI inputs
-     - +27.348
+     - +27.377
      - ``spi_mosi``
      - ``u_core/u_spi/rd_hold_addr[0]$_SDFFE_PN0P_/D``
      - clk to clk
    * - ``shift`` setup
      - SPI output
-     - +21.432
-     - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
+     - +20.446
+     - ``u_core/u_spi/ignore$_DFFE_PN1N_/Q``
      - ``spi_miso``
      - clk to clk
    * - ``shift`` setup
      - TDM outputs
-     - +1.132
-     - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
-     - ``tdm_data``
+     - +1.059
+     - ``u_core/u_tdm/tdm_ovl[1]$_DFFE_NN0P_/Q``
+     - ``tdm_ovl[1]``
      - clk to clk
    * - ``shift`` hold
      - SPI inputs
-     - +0.149
+     - +0.143
      - ``spi_mosi``
      - ``u_core/u_spi/shift_in[0]$_DFF_PN0_/D``
      - clk to clk
    * - ``shift`` hold
      - SPI output
-     - +2.781
-     - ``u_core/u_spi/spi_miso$_DFF_PN0_/Q``
+     - +2.947
+     - ``u_core/u_spi/miso_q$_DFF_PN0_/Q``
      - ``spi_miso``
      - clk to clk
    * - ``shift`` hold
      - TDM outputs
-     - +22.714
-     - ``u_core/u_tdm/tdm_fsync$_DFF_NN0_/Q``
-     - ``tdm_fsync``
+     - +22.758
+     - ``u_core/u_tdm/tdm_ovl[0]$_DFFE_NN0P_/Q``
+     - ``tdm_ovl[0]``
      - clk to clk
 

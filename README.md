@@ -23,91 +23,94 @@ are in `runs/`; the release runs are in `runs/closure.rst`.
 
 ## Targets
 
-The design is **not signed off**: signoff gives **SIGNOFF OPEN**, with one
-pending row whose reason starts with `tool:` (the bond-pad ports, below).
-Release 1.2 is commit `1e4f428`. Its `make signoff` in a fresh clone with an
-empty `build/` (`runs/closure.rst`, "Release 1.2: the release run") exited
-with 0 in 9,989 s: 29 checks passed, LVS 28 of 28 and DRC with 0 markers
-among them, `record` passed against `runs/signoff.csv`, `routing` was open on
-its `tool:` row only, and all sixteen own reports passed.
+The design is **not signed off**. Release 1.3's run gives **SIGNOFF FAIL**:
+`antenna` fails on one clock net (ratio 204.73 against 200), besides the
+pending bond-pad row of `routing` whose reason starts with `tool:`. The
+antenna miss now stands in `signoff/pending` with its figure; the ECO fix for
+it (`a3fdc97`) was tried on the last ECO session only and has not been in a
+full run. Release 1.2 (commit `1e4f428`, below) remains the last release
+with SIGNOFF OPEN on the `tool:` row only.
 
-Under the power virus the chip takes 25.5 mW at the typical corner against
-51.8 mW in release 1.1, inside the project's goal of 36 mW and its aim of 30
-mW. Timing closes in both modes at every corner in signoff's `slack` (42 of
-42), and with the power-virus IR drop as a derate (`make sta_ir`). RTL freeze
-was declared at `b8136d0`; release 1.2 changes the RTL after it, for the
-clock gates, with the reason and review in `doc/design_review.rst` ("Fourth
-round"). The outline is fixed: die 2,640 um square, core 360 to 2,280 um,
-AFE at (1,280, 360) to (2,280, 1,360).
-
-Every figure below comes from that run: `make signoff` at commit `1e4f428`,
-its sign-off and own reports (`build/signoff/times.txt`: flow and ECO 6,045
-s, GDS 150 s, views 181 s, sign-off 3,052 s, own reports 561 s), and the
-targets run beside it in the same build where the table says so. Setup is
-taken at the slow corner and hold at the fast one unless stated. The figures
-of release 1.1 and of release 1.2's earlier runs are kept in
-`runs/closure.rst`.
+Release 1.3 is commit `fd26e98` (design files of `fb9ff00`). It mends the
+chip reset at the ports (section "Release 1.3"). Its fresh clone ran `make
+all` (flow, ECO, GDS, views) in 8,387 s, then `signoff run --record` for
+`runs/signoff.csv`, then the sign-off stage and the own reports of `make
+signoff` (`runs/closure.rst`, "Release 1.3: reset at the ports"); every own report passed (647 s: `report_ir`, `sta_ir`,
+`report_clocks_final`, `scan_sim_final`, `ir_report`, `unit_power`,
+`check_views` 14 of 14, `report_targets`, `gating_compare`, the clock power
+and the fault targets). Every figure
+below comes from that run unless the row says otherwise. RTL freeze was
+declared at `b8136d0`; releases 1.2 and 1.3 change the RTL after it with the
+reasons and reviews in `doc/design_review.rst` ("Fourth round", "Fifth
+round"). The outline is fixed: die 2,640 um square, core 360 to 2,280 um, AFE
+at (1,280, 360) to (2,280, 1,360). Setup is taken at the slow corner and hold
+at the fast one unless stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, power-virus workload | at most 36.0 mW at the typical corner (the project's goal, aim 30 mW) | 25.5 mW (release 1.1: 51.8 mW); clock tree 10.46 mW (40.5%); slow 20.9 mW, fast 32.2 mW | signoff `power`, `goals`; `make unit_power` |
+| power, power-virus workload | at most 36.0 mW at the typical corner (the project's goal, aim 30 mW) | 25.19 mW (release 1.2: 25.52, release 1.1: 51.82 mW); clock 10.02 mW in sign-off's split | signoff `power`; `make unit_power` gives 25.474 / 20.618 / 31.808 mW at typical / slow / fast |
 | frame throughput | at most 1,408 clk cycles a frame | 1,408 | signoff `bench`, `test=workload` |
-| cells | about 31,000 (ceiling 62,000) | 31,518 logic cells (34,597 synthesized, buffers and ties included) | signoff `size` |
-| die area | at most 6,969,600 um2 (fixed at freeze) | 6,969,600 um2 | signoff `goals` |
-| utilization of the L | 53% | 52.5% on the final database (834,138 um2 of cells and 530,842 um2 of SRAMs in 2,600,998 um2); 49.4% at placement | `make util_l` (run beside the sign-off stage) |
-| setup, slow corner (WNS) | not negative | `func` +0.408 ns (`look3` read data into the BIST compare); `shift` +1.132 ns; TNS 0 in every mode and corner; signoff `slack` 42 of 42 | signoff `slack`, `make report_targets` |
-| setup, typical and fast | not negative | `func` +2.578 / +3.346 ns, `shift` +4.458 / +6.188 ns | signoff `slack` |
-| hold, slow / typical / fast | not negative | `func` +0.199 / +0.127 / +0.054 ns, `shift` the same to 0.1 ps (`coef` data input at fast) | signoff `slack` |
-| timing at the power-virus IR drop | not negative | pass: `func` setup +0.250 ns (late cell derate x1.0212), hold +0.045 ns (x1.0167); `shift` setup +0.957 ns, hold +0.045 ns (`runs/ir_timing.rst`) | `make sta_ir` |
-| uncertainty | 0.22 ns setup, 50 ps hold, both modes | 0.220 / 0.050 ns on every clock in `func` and `shift` | `make report_targets` |
-| AFE pin budgets | paths to and from `u_afe` pins not negative | to the pins: setup +77.070, hold +81.536 ns; from the pins: setup +77.050, hold +81.322 ns (`func`) | `make report_targets` |
-| SPI input / output | not negative | inputs: setup +1.173, hold +25.113 ns (`func`); `spi_miso`: setup +18.731, hold +2.282 ns (`func`) | `make report_targets` |
-| TDM outputs against `tdm_bclk` | not negative | setup +6.367, hold +36.711 ns (`func`) | `make report_targets` |
-| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 limit items pass at every corner, fanout included | signoff `electrical` |
-| skew / insertion delay, slow corner | 0.6 ns / 3.5 ns (aim 0.5 / 3.2) | 0.347 / 2.812 ns for `clk`; SRAM clock pins 0.241 to 0.413 ns early (limit 0.5); 11 to 17 stages | `flow/report_clocks.tcl` |
-| clock buffers | | 700 `buf_16`, 32 `buf_8`, 1,236 `buf_4`, 386 `buf_2` delay cells, no dummy load (release 1.1: 1,843 `buf_16`, 217 `buf_2`) | signoff `power/instances.tsv` |
-| clock-pin slew, typical | 150 ps | 100.6 ps (signoff `clocks`, 19 of 19) | signoff `clocks` |
-| static IR drop VDD / VSS, 1.25x | 2% at 1.25x | VDD 0.223% (2.68 mV) at 1x, 0.279% at 1.25x; VSS 0.227% (2.73 mV), 0.284% | signoff `ir`; `make report_ir` |
-| IR drop at clock buffers and gates | 1.5% at 1.25x | 0.279% (VDD), 0.284% (VSS) over 2,466 clock cells; the planted 1.625% fails as it must | `make report_ir`, `make report_ir_fault` |
+| cells | about 31,000 (ceiling 62,000) | 31,514 logic cells (34,605 synthesized, buffers and ties included); 7,787 registers | signoff `size` |
+| die area | at most 6,969,600 um2 (fixed at freeze) | 6,969,600 um2 | signoff figures |
+| utilization of the L | 53% | 52.4% on the final database (833,367 um2 of cells and 530,842 um2 of SRAMs in 2,600,998 um2); 49.4% at placement | `make util_l` (run beside the sign-off stage) |
+| setup, slow corner (WNS) | not negative | `func` +0.218 ns (`hist3` read data into the BIST compare); `shift` +1.059 ns (`tdm_ovl[1]` with 10 pF); signoff `slack` 42 of 42 | signoff `slack` |
+| setup, typical and fast | not negative | `func` +2.628 / +3.374 ns, `shift` +4.408 / +6.149 ns | signoff `slack` |
+| hold, slow / typical / fast | not negative | `func` +0.101 / +0.061 / +0.038 ns, `shift` the same (FIR word register into the `look2` data input at fast) | signoff `slack` |
+| timing at the power-virus IR drop | not negative | pass: `func` setup +0.043 ns (late cell derate x1.0217), hold +0.028 ns (x1.0171); `shift` setup +0.879 ns, hold +0.028 ns (release 1.2: +0.250 / +0.045 ns) | `make sta_ir` |
+| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 limit items pass at every corner | signoff `electrical` |
+| clocks | skew, latency, clock-pin slew 150 ps | 19 of 19; own report at the slow corner: `clk` skew 0.570 ns (limit 0.6, aim 0.5; release 1.2: 0.347) and insertion 2.795 ns, 11 to 17 stages, SRAM clock pins 0.139 to 0.391 ns early (limit 0.5), 2,269 clock buffers, none on the keep-out | signoff `clocks`; `make report_clocks_final` |
+| static IR drop | 2% at 1.25x, 1.5% at clock cells | signoff `ir` 2 of 2; VDD 0.232% (2.78 mV) at 1x and 0.290% at 1.25x, VSS 0.228% (2.74 mV) and 0.286%, both at the south end of the west arm; clock cells (2,377) 0.290% and 0.286%; the planted clock-cell drop fails as it must | signoff `ir`; `make report_ir` |
+| antenna | no violation | **fail**: 1 net, `clk_branch_011010_1_net` on Metal4 at `hist2`'s clock gate, ratio 204.73 against 200 (pending) | signoff `antenna` |
 | LVS | clean | 28 of 28 | signoff `lvs` |
-| DRC with density, seal ring and fill | clean | pass: 863 KLayout rules and density, 0 markers outside the black boxes (3,044 s) | signoff `drc` |
-| routing | Metal2 to Metal5, clean | 5 of 6: the 43 bond-pad ports on TopMetal2 (the `tool:` row); 0 opens, 0 router violations | signoff `routing` |
-| scan | four equal chains | pass: chains of 1,940, 1,939, 1,939 and 1,939 flops | `make scan_sim_final` |
-| memory BIST on the final netlist | nine SRAMs pass, a planted cell is reported | pass (`runs/bist_final.rst`, run on its own beside the sign-off stage, 807 s) | `make bist_final` |
-| bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 98.96% lines, 95.65% branches; 26 of 30 and 17 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
-| gated registers | the same values as without the gates | 12 of 12 bench runs equal to release 1.1's RTL, BIST mismatch registers aside; the planted fault fails | `make gating_compare`, `make gating_fault` |
+| DRC with density, seal ring and fill | clean | pass: 0 markers outside the black boxes, density included (4,425 s; the kit's 947 bond-pad markers not counted) | signoff `drc` |
+| routing | Metal2 to Metal5, clean | 5 of 6: the 43 bond-pad ports on TopMetal2 (the `tool:` row); 0 router violations; 2.549 m of wire | signoff `routing` |
+| crossings, structure, equivalence | listed schemes; no loop or undriven net; netlist equals RTL | 10 of 10; 6 of 6; `equiv` 6 of 6, `rtl` 6 of 6 | signoff |
+| scan | four equal chains | chains of 1,944, 1,943, 1,943 and 1,943 flops (`check_floorplan`); shift simulation passes on the final database (1,960 bits each) | `make check_floorplan`, `make scan_sim_final` |
+| memory BIST on the final netlist | nine SRAMs pass, a planted cell is reported | pass: nine SRAMs pass on `6_final.v`, `look2` word 77 bit 40 stuck at 0 is reported | `make bist_final` (run beside the sign-off stage) |
+| bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 98.97% lines, 95.55% branches; 26 of 30 and 17 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
+| four-state reset check | no control output unknown after reset | pass (75,836 cycles, commit `fb9ff00`) | `make -f tb/tb.mk xcheck` |
+| reset at the ports | no phase of `mclk` or `tdm_bclk` cut short; AFE controls and TDM outputs meet setup at every rising edge; `spi_miso` 0 in reset | pass on every bench run, 15 port resets in `test=reset_pin` (fails on the release 1.2 RTL) | `make bench`, `runs/reset_ports.rst` |
+| gated registers | the same values as without the gates | pass: 12 of 12 bench runs equal to release 1.1's RTL with the reset mend, BIST mismatch registers aside; the planted fault fails | `make gating_compare`, `make gating_fault` |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `1e4f428`, recorded from its fresh-clone `make signoff`
-with **SIGNOFF OPEN** on the bond-pad `tool:` row only and every own report
-passing (`runs/closure.rst`, "Release 1.2: the release run", with a table of
-release 1.1 against release 1.2). Its design files are those of `f234a7c`
-with the ECO fix of `4f9512c`; the commits between change records,
-documents, `signoff/pending`, `runs/signoff.csv`, the own check
-`flow/report_ir.tcl` and the own reports' parallelism. Later commits change
-records, documents, the wording of the pending row's reason and the ECO
-stop's fault test (`make eco_open_fault`), no design or flow input.
+Release 1.3 is commit `fd26e98`, recorded from its fresh-clone run, which
+ended **SIGNOFF FAIL** on one antenna violation (`runs/closure.rst`, "Release 1.3: reset at the ports", with a
+table of release 1.2 against release 1.3). It changes the RTL after freeze
+for the chip reset at the ports, with the reason and the review in
+`doc/design_review.rst` ("Fifth round"):
 
-What changed against release 1.1 (commit `7add818`, SIGNOFF OPEN on the
-`tool:` row only, 51.8 mW):
+- The `mclk` and `tdm_bclk` dividers keep a phase count of their own and take
+  no reset. When `rst_n` falls they finish the low phase under way and rest
+  high, so no phase is cut short; the AFE controls and the TDM serializer
+  take a boundary reset only once both clocks rest, and a short `rst_n` pulse
+  lengthens the reset rather than leaving the dividers out of step with the
+  frame (`doc/plan.rst`, "Start-up and resets").
+- `spi_cs_n` high holds the SPI transfer reset while `rst_n` is low too, and
+  `spi_miso` is 0 while `rst_n` is low and through the rest of an ignored
+  transfer. The interface gives the least time from `rst_n` rising (30 ns) or
+  falling (130 ns) to the first `spi_sclk` edge (`doc/interface.rst`), and the
+  two SPI crossings of scheme `other` give reasons true of the RTL.
+- The bench checks the phase lengths of `mclk` and `tdm_bclk` and the setup
+  of the AFE controls and the TDM outputs at every rising edge, in and out of
+  reset, and `spi_miso` with `spi_cs_n` high or `rst_n` low, in every run; the
+  `reset_pin` run goes on with 15 port resets, three cut reads and a read
+  after a transfer cut in reset (`runs/reset_ports.rst`). These cases fail on
+  the release 1.2 RTL and pass on release 1.3's.
+- `make gating_compare` takes release 1.1's RTL with the same reset mend
+  (`tests/gating/reset_mend.patch`) as its reference.
+- The interface's COEF_DATA fetch figure was wrong: a fetch still waiting
+  when `COEF_ADDR` changes takes its cycle first, so a word can take 1.91 us;
+  the `spi_cs_n` high times before a `COEF_DATA` read are now 1.2 us after a
+  `COEF_ADDR` write and 2.2 us after a `COEF_DATA` write. Derived from the
+  RTL, not run as a project test.
 
-- 28 new clock gates put about 2,200 rarely loaded flip-flops of the register
-  file, BIST engines, FIR settings, rounding and output words, TDM slots,
-  crossfade, look-ahead control and LMS behind gates enabled by their own
-  load conditions (`doc/plan.rst`, "Clock gating"; reason in
-  `runs/clock_power.rst`).
-- The clock tree's leaf drivers are sized to a 150 ps slew goal at the slow
-  corner, the gates are hoisted to the branch nets and balanced in six
-  passes, the taps follow the mean that the gated branches set, unloaded
-  buffers and dummy loads are removed, and clock nets over the fanout limit
-  are split (`doc/physical.rst`, "Clock tree"; trials in
-  `runs/cts_trials12.rst`). The SRAM clock pins are hung 0.3 ns early.
-- The ECO slots the pad straps before its sessions, logs the annotation of
-  every net, routes after every antenna diode and stops on any open net.
+No ECO or metal change of release 1.2 is tied to its layout: the ECO stage's
+steps are scripts that act on whatever database the flow gives, so release
+1.3 is a new run of the same flow and nothing was set aside.
 
 Hand-off views, all written by `make views` into `build/handoff` and loaded
-once in their tools by `make check_views` (`runs/views_load.rst`, release 1.2):
+once in their tools by `make check_views` (`runs/views_load.rst`):
 
 | view | file | rebuild |
 |---|---|---|
@@ -122,43 +125,57 @@ once in their tools by `make check_views` (`runs/views_load.rst`, release 1.2):
 
 Open items:
 
+- `antenna` `nets` (pending): one clock net of the release 1.3 database at
+  ratio 204.73 against 200. The last ECO session routed after its diodes and
+  only reported the check; `flow/eco.tcl` now repeats repair and routing until
+  the check is clean and stops otherwise (`a3fdc97`). On a copy of that
+  session's input it took two rounds and ended with 0 violations; it has not
+  been in a full run, so no database of this release passes `antenna`.
 - `routing` `top_layer` (pending, `tool:`): signoff counts the 43 bond-pad
   openings on TopMetal2 as signal nets above Metal5. No signal wire or guide
   runs above Metal5 (`check_floorplan` item `routing_above_metal5` stands in).
-  Tried again in both release 1.2 runs and on the fixed database with
-  signoff 1.6d: the same 43 ports.
-- Mutants: 26 of 30 caught, exactly the bar. Survivor 109 (control) is a
-  test gap that the locked bench leaves (a BIST start after a failed test);
-  survivor 21 is an extra gate opening that nothing uses
-  (`doc/design_review.rst`).
+  Tried again in the release 1.3 run with signoff 1.6d: the same 43 ports.
+- The tightest margins are hold: +0.038 ns at the fast corner (a FIR word
+  register into the `look2` data input), and setup +0.218 ns at the slow
+  corner, 0.19 ns less than release 1.2. The ECO's last session ended at
+  -0.041 ns with its conservative IR factor of 1.032.
+- In the ECO's first session the route after the diodes left the reset tree
+  1.15 ns late at 849 recovery endpoints (with the IR factor); the last
+  session's repair recovered it. The reset tree also carries a hold buffer
+  that the ECO placed for the boundary reset's removal check.
+- Mutants: 26 of 30 caught, exactly the bar, and 17 of 20 control. The
+  survivors are those of release 1.2 under new numbers (14, 15, 21 and 29;
+  control 99, 107 and 110, the last being the locked bench's BIST restart
+  gap).
+- RP-03: while `mclk` rests high in reset the modulators keep their last
+  controls and take `reset` at the first rising edge after the release
+  (stated in `doc/plan.rst`, not changed).
+- The COEF_DATA fetch figures in `doc/interface.rst` were corrected by
+  reasoning from the RTL (a waiting fetch made stale by a `COEF_ADDR` change
+  still takes its cycle); no project test runs that case.
 - Scan capture never sees a gate's enable, since every gate is open in test
   mode (review finding CG-06).
-- The tightest margins: +0.054 ns of hold (fast, the `coef` data input) and
-  +0.045 ns of hold at the IR derate.
 - The timing model has no usable TDM arcs (`doc/integration.rst`).
 
-`runs/signoff.csv` holds the figures of the fixed release 1.2 database (power
-25.520 mW, setup slack +0.408 ns, hold slack +0.054 ns, cell area 834,107
-um2, 2.53 m of wire), written by `signoff run --only
-bench,placement,slack,power,routing,exceptions,size --record` on that build;
-the release run's `record` passed against it (17 of 17).
+`runs/signoff.csv` holds the figures of the release 1.3 database (power
+25.191 mW, setup slack +0.218 ns, hold slack +0.038 ns, cell area 833,367
+um2, 2.549 m of wire), written by `signoff run --only
+bench,placement,slack,power,routing,exceptions,size --record` on the release
+clone after `make all`, before its sign-off stage.
 
 Figures on the AFE, the SRAMs' typical-only views and the IR solve are
 estimates, as `runs/ir_report.rst` and `doc/integration.rst` say.
-`runs/ir_report.rst`, `runs/targets_timing.rst` and the table of
-`runs/power_by_unit.rst` are written by their own reports;
-`runs/ir_timing.rst`, `runs/views_load.rst` and `runs/bist_final.rst` are
-records of the release run's reports.
 
 ### Earlier releases
 
-Release 1.1 was commit `7add818` (run at `1932586`, sign-off at `d02c998`):
-SIGNOFF OPEN on the `tool:` row only, 51.8 mW. Release 1.2's earlier runs at
-`a215dd7` and `f234a7c` ended SIGNOFF FAIL (a clock net over the fanout
-limit; then one net left open by the ECO's antenna step), each fixed before
-the release run. Release 1.0 was commit
-`c9b4e86`, with `make sta_ir` failing by 0.052 ns. Their figures are in
-`runs/closure.rst`.
+Release 1.2 was commit `1e4f428` (design files of `f234a7c` with the ECO fix
+of `4f9512c`): SIGNOFF OPEN on the `tool:` row only, every own report
+passing, 25.5 mW, setup +0.408 ns, hold +0.054 ns. Release 1.1 was commit
+`7add818` (run at `1932586`, sign-off at `d02c998`): SIGNOFF OPEN on the
+`tool:` row only, 51.8 mW. Release 1.2's earlier runs at `a215dd7` and
+`f234a7c` ended SIGNOFF FAIL, each fixed before its release run. Release 1.0
+was commit `c9b4e86`, with `make sta_ir` failing by 0.052 ns. Their figures
+are in `runs/closure.rst`.
 
 ## Tools
 
@@ -198,6 +215,7 @@ module (`$PYTHON_EXE`), Netgen, and Python 3.11 (standard library only).
 | `make bist_final` | gate-level BIST on the final netlist, and a second run with a planted SRAM fault (`runs/bist_final.rst`) |
 | `make gating_compare`, `make gating_fault` | every variable of the chip against release 1.1's RTL over the twelve bench runs, so that the clock gates change no register's value; the fault target drops a clear term from one gate and expects the comparison to fail |
 | `make clock_power_final` | power of each clock cell and clock pin on the final database, each gated branch scaled by its gate's open share under the workload (`flow/clock_power.tcl`, `runs/clock_power.rst`) |
+| `make lead_time` | the three paths that set the least time from `rst_n` rising to the first `spi_sclk` edge, on the final database (`runs/reset_ports.rst`) |
 | `make eco_open_fault` | the ECO's stop on nets left without wires, taken from `flow/eco.tcl`: passes the finished database and stops on one net planted open (`runs/eco_open_fault.rst`) |
 | `make signoff` | everything from a clean checkout: flow, ECO, GDS, views, the whole sign-off run and the own reports, with stage times in `build/signoff/times.txt` |
 | `make` | the flow, ECO, finished GDS and hand-off views |
