@@ -34,8 +34,9 @@ with SIGNOFF OPEN on the `tool:` row only.
 Release 1.3 is commit `fd26e98` (design files of `fb9ff00`). It mends the
 chip reset at the ports (section "Release 1.3"). Its fresh clone ran `make
 all` (flow, ECO, GDS, views) in 8,387 s, then `signoff run --record` for
-`runs/signoff.csv`, then the sign-off stage and the own reports of `make
-signoff` (`runs/closure.rst`, "Release 1.3: reset at the ports"); every own report passed (647 s: `report_ir`, `sta_ir`,
+`runs/signoff.csv`, then the sign-off stage of `make signoff` (4,437 s,
+28 checks passed, `record` 17 of 17) and its own reports (`runs/closure.rst`,
+"Release 1.3: reset at the ports"). Every own report passed (647 s: `report_ir`, `sta_ir`,
 `report_clocks_final`, `scan_sim_final`, `ir_report`, `unit_power`,
 `check_views` 14 of 14, `report_targets`, `gating_compare`, the clock power
 and the fault targets). Every figure
