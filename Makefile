@@ -24,9 +24,10 @@ include flow/picture.mk
 include flow/check_views.mk
 include tests/bist/bist.mk
 include tests/gating/gating.mk
+include tests/coef/coef.mk
 
 # TESTS
-test: model-test function xcheck
+test: model-test function xcheck coef_timing coef_timing_fault
 
 model-test:
 	cd model && $(PYTHON) -m unittest -q test_dre_model

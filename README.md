@@ -151,9 +151,12 @@ Open items:
 - RP-03: while `mclk` rests high in reset the modulators keep their last
   controls and take `reset` at the first rising edge after the release
   (stated in `doc/plan.rst`, not changed).
-- The COEF_DATA fetch figures in `doc/interface.rst` were corrected by
-  reasoning from the RTL (a waiting fetch made stale by a `COEF_ADDR` change
-  still takes its cycle); no project test runs that case.
+- The `COEF_DATA` fetch rule of `doc/interface.rst` now runs as
+  `make coef_timing` (`runs/coef_timing.rst`): 5,632 trials over every phase
+  of a running frame at 20 MHz, no miss with the documented gaps, and misses in
+  every case with the shortened gaps of `make coef_timing_fault`. A word took
+  up to 262 cycles after its address changed, four more than the document's
+  258 (the SRAM read pipeline), which the rounded gaps absorb.
 - Scan capture never sees a gate's enable, since every gate is open in test
   mode (review finding CG-06).
 - The timing model has no usable TDM arcs (`doc/integration.rst`).
@@ -190,12 +193,13 @@ module (`$PYTHON_EXE`), Netgen, and Python 3.11 (standard library only).
 
 | command | what it does |
 |---|---|
-| `make test` | model self-tests, `signoff --only lock,design,bench,coverage,mutants` and the four-state reset simulation (the CI test command) |
+| `make test` | model self-tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset simulation and the COEF_DATA fetch sweep with its fault run (the CI test command) |
 | `make vectors` | regenerates the bench's expected data and the workload marks from the model |
 | `make bench` | runs the twelve bench runs in Verilator outside signoff |
 | `make workload_faults` | runs the power-virus workload and three weakened copies, and expects each copy to fail the bench |
 | `make mutant_proof`, `make mutant_proof_fault` | proves that the crossfade channel mutant (27 in release 1.1, 29 on the gated RTL) cannot reach a pin, and sees the proof fail on a planted change |
 | `make -f tb/tb.mk xcheck` | four-state reset simulation in Icarus |
+| `make coef_timing`, `make coef_timing_fault` | the host gaps before a `COEF_DATA` read, swept over every phase of a running frame at 20 MHz; the fault target shortens the gaps and expects misses in every case (`runs/coef_timing.rst`) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, results under `build/orfs` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets (L utilization, keep-out, SRAM halo, pin sides, SRAM supplies, routing layers, chains) |
 | `make check_floorplan_faults` | plants each floorplan fault in a copy and expects the check to fail |
