@@ -2,7 +2,7 @@ COEF_DATA fetch gaps: directed sweep
 ====================================
 
 ``doc/interface.rst`` ("Coefficient port") asks the host to keep ``spi_cs_n``
-high for at least 1.2 us after a ``COEF_ADDR`` write and 2.2 us after a
+high for at least 1.25 us after a ``COEF_ADDR`` write and 2.2 us after a
 ``COEF_DATA`` write before the transfer that reads ``COEF_DATA``. We ran that
 rule on the RTL with ``tests/coef/dre_coef_tb.sv``, a bench of its own with
 the chip, cell and SRAM models of the main bench.
@@ -26,11 +26,11 @@ in turn. SPI runs at 20 MHz, mode 0, with the first edge 7.4 ns after
      - word read
    * - ``addr``
      - ``COEF_ADDR`` = a, then ``COEF_ADDR`` = b
-     - 1.2 us
+     - 1.25 us
      - b
    * - ``stale``
      - ``COEF_DATA`` to word w, then ``COEF_ADDR`` = b
-     - 1.2 us
+     - 1.25 us
      - b
    * - ``data``
      - ``COEF_DATA`` to word k
@@ -46,7 +46,7 @@ A trial misses when the read does not return the word. The bench probes
 from the last rising edge of the last transfer before the gap, and from the
 ``clk`` edge at which ``COEF_ADDR`` took the address read.
 
-Commands, Verilator 5.046, RTL of ``fb9ff00`` (unchanged on this branch)::
+Commands, Verilator 5.046, RTL of ``fb9ff00``::
 
     make coef_timing
     make coef_timing_fault
@@ -78,14 +78,14 @@ With the documented gaps the run ends in ``COEF TIMING PASS``::
      - 0
      - 136.8 cycles (1.012 us)
      - 135 cycles
-     - 970 ns
+     - 1,020 ns
      - 0
    * - ``stale``
      - 1,408
      - 0
      - 173.3 cycles (1.282 us)
      - 172 cycles
-     - 700 ns
+     - 750 ns
      - 291
    * - ``data``
      - 1,408
@@ -102,8 +102,8 @@ With the documented gaps the run ends in ``COEF TIMING PASS``::
      - 313 ns
      - 674
 
-The document bounds the word at 1.93 us after the last edge of a
-``COEF_ADDR`` write and 2.89 us after that of a ``COEF_DATA`` write. The
+The document bounds the word at 1.96 us after the last edge of a
+``COEF_ADDR`` write and 2.92 us after that of a ``COEF_DATA`` write. The
 largest we saw are 1.28 us and 2.67 us.
 
 The fault target runs the same sweep with 200 ns after ``COEF_ADDR`` and
@@ -131,35 +131,38 @@ after ``COEF_ADDR`` instead the ``addr`` case has no miss.
      - 655
      - 655
 
-From a clean build folder the build and both runs took 144 s together
-(21 s, 68 s and 51 s) with the machine lightly loaded, and 166 s beside a
-layout run. Both targets are part of ``make test``.
+The first sweep ran with a gap of 1.2 us after ``COEF_ADDR``, the figure
+the document gave then, and had no miss either. From a clean build folder
+the build and both runs took 144 s together (21 s, 68 s and 51 s) with the
+machine lightly loaded, and 157 s beside a layout run with the 1.25 us gap.
+Both targets are part of ``make test``.
 
 Findings
 --------
 
 * No stale or missing word with the documented gaps.
 * The word was ready up to 262 cycles after ``COEF_ADDR`` was incremented
-  (``pair``), where the document gives at most 258. The 258 is two free
-  ``coef`` cycles 129 apart, and leaves out the four cycles from a fetch's
-  free cycle to the stored word. The rounding in the gaps absorbs it here.
+  (``pair``), where the document then gave at most 258: two free ``coef``
+  cycles 129 apart, without the four cycles from a fetch's ``coef`` cycle to
+  the stored word. With those four cycles the word is ready 1.96 us after
+  the last edge of a ``COEF_ADDR`` write, which needs 1.204 us of
+  ``spi_cs_n`` high, so the document now gives 262 cycles and a gap of
+  1.25 us. The ``COEF_DATA`` gap of 2.2 us still holds (2.16 us needed).
 * The ``addr`` sequence as the document words it never leaves a fetch
   waiting: the second ``COEF_ADDR`` write reaches ``clk`` some 220 cycles
   after the first, whose fetch is done within 135. A waiting fetch only
   meets a ``COEF_ADDR`` write after a ``COEF_DATA`` write whose slot came
   late (``stale``), and then it has at most some 40 cycles left. The
-  258-cycle wait after a ``COEF_ADDR`` write is therefore not reached at
-  20 MHz, and the 1.2 us gap has about 0.7 us to spare. Were it reached,
-  the word would be ready about 1.96 us after the last edge, within a cycle
-  of what a 1.2 us gap allows.
-* The 2.89 us bound adds a full 129-cycle write wait to a waiting fetch.
+  262-cycle wait after a ``COEF_ADDR`` write is therefore not reached at
+  20 MHz, and the gap has about 0.75 us to spare there.
+* The 2.92 us bound adds a full 129-cycle write wait to a waiting fetch.
   At 20 MHz a write meets a waiting fetch only when an earlier
   ``COEF_DATA`` word started it, and then waits at most 96 cycles, so
   2.67 us is the largest we saw.
 * The bench vectors' ``readback`` step (``model/gen_vectors.py``) keeps
   ``spi_cs_n`` high for 525 ns after its ``COEF_ADDR`` write, less than the
-  1.2 us rule. It passes because no fetch waits there, and the ``addr``
-  case needs about 0.24 us.
+  1.25 us rule. It passes because no fetch waits there, and the ``addr``
+  case needs about 0.24 us. The vectors are locked, so the step stays.
 
 Not covered
 -----------

@@ -91,7 +91,7 @@ wire fetch_request = dut.u_core.u_regs.coef_rd_req;
 wire write_request = dut.u_core.u_regs.coef_wr_req;
 
 // SETTINGS
-longint addr_gap_ns = 1200;
+longint addr_gap_ns = 1250;
 longint data_gap_ns = 2200;
 int phase_step = 1;
 logic verbose = 1'b0;

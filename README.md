@@ -101,10 +101,10 @@ for the chip reset at the ports, with the reason and the review in
 - `make gating_compare` takes release 1.1's RTL with the same reset mend
   (`tests/gating/reset_mend.patch`) as its reference.
 - The interface's COEF_DATA fetch figure was wrong: a fetch still waiting
-  when `COEF_ADDR` changes takes its cycle first, so a word can take 1.91 us;
-  the `spi_cs_n` high times before a `COEF_DATA` read are now 1.2 us after a
-  `COEF_ADDR` write and 2.2 us after a `COEF_DATA` write. Derived from the
-  RTL, not run as a project test.
+  when `COEF_ADDR` changes takes its cycle first, so a word can take 262
+  cycles (1.94 us); the `spi_cs_n` high times before a `COEF_DATA` read are
+  now 1.25 us after a `COEF_ADDR` write and 2.2 us after a `COEF_DATA`
+  write. `make coef_timing` sweeps them over every phase of a running frame.
 
 No ECO or metal change of release 1.2 is tied to its layout: the ECO stage's
 steps are scripts that act on whatever database the flow gives, so release
@@ -151,12 +151,16 @@ Open items:
 - RP-03: while `mclk` rests high in reset the modulators keep their last
   controls and take `reset` at the first rising edge after the release
   (stated in `doc/plan.rst`, not changed).
-- The `COEF_DATA` fetch rule of `doc/interface.rst` now runs as
+- The `COEF_DATA` fetch rule of `doc/interface.rst` runs as
   `make coef_timing` (`runs/coef_timing.rst`): 5,632 trials over every phase
   of a running frame at 20 MHz, no miss with the documented gaps, and misses in
   every case with the shortened gaps of `make coef_timing_fault`. A word took
-  up to 262 cycles after its address changed, four more than the document's
-  258 (the SRAM read pipeline), which the rounded gaps absorb.
+  up to 262 cycles after its address changed, four more than the document
+  then gave (the SRAM read pipeline), so the `COEF_ADDR` gap went from 1.2 to
+  1.25 us. The sweep never reaches the 262-cycle case after a `COEF_ADDR`
+  write, and the bench's locked `readback` step keeps `spi_cs_n` high for
+  only 525 ns after its `COEF_ADDR` write (it passes since no fetch waits
+  there).
 - Scan capture never sees a gate's enable, since every gate is open in test
   mode (review finding CG-06).
 - The timing model has no usable TDM arcs (`doc/integration.rst`).
