@@ -298,7 +298,7 @@ slow corner and 0.88 at the fast one. There is no crosstalk delay analysis.
    * - IR drop at clock-tree cells, 1.25x
      - 0.290%
    * - setup WNS, ``func``, slow / typical / fast
-     - +0.218 / +2.628 / +3.374 ns
+     - +0.302 / +2.628 / +3.374 ns
    * - hold WNS, ``func``, slow / typical / fast
      - +0.101 / +0.061 / +0.038 ns
    * - setup WNS, ``shift``, slow / typical / fast
@@ -307,7 +307,7 @@ slow corner and 0.88 at the fast one. There is no crosstalk delay analysis.
      - +0.101 / +0.061 / +0.038 ns
    * - setup at the slow corner with the 1.25x IR drop as a derate,
        ``func`` / ``shift``
-     - +0.043 / +0.879 ns
+     - +0.129 / +0.879 ns
    * - hold at the fast corner with the IR derate, ``func`` / ``shift``
      - +0.028 / +0.028 ns
    * - ``clk`` insertion delay / register skew, slow corner
@@ -316,10 +316,10 @@ slow corner and 0.88 at the fast one. There is no crosstalk delay analysis.
      - clean (the kit's 947 bond-pad markers not counted)
 
 Every figure comes from the release 1.3 run (``runs/closure.rst``, "Release
-1.3: reset at the ports"): signoff's ``power``, ``ir``, ``slack`` and ``drc``,
+1.3: the release run"): signoff's ``power``, ``ir``, ``slack`` and ``drc``,
 and the own reports ``make report_ir``, ``make sta_ir`` and ``make
-report_clocks``. That run is not signed off: ``antenna`` failed on one clock
-net, besides the bond-pad row of ``routing``. With the IR derate every mode
+report_clocks``. That run ends SIGNOFF OPEN on the bond-pad row of
+``routing`` only. With the IR derate every mode
 keeps positive slack; the tightest path is ``hist3``'s read data into the
 BIST compare at the slow corner. In shift mode the worst paths at the slow
 corner are the TDM outputs with 10 pF (+1.059 ns), which the tester strobes

@@ -957,6 +957,9 @@ Left open
 Release 1.3: reset at the ports
 -------------------------------
 
+This section is release 1.3's first run, which ended SIGNOFF FAIL on one
+antenna net; the release run follows in "Release 1.3: the release run".
+
 Release 1.3 mends the chip reset at the ports (``doc/design_review.rst``,
 "Fifth round"; the bench cases in ``runs/reset_ports.rst``). The run: a fresh
 clone of ``fb9ff00`` with an empty ``build/`` and the lock beside it, 14
@@ -1001,8 +1004,8 @@ a route is clean and stops the stage otherwise (``a3fdc97``). On a copy of
 that session's input (``5_eco_fast.odb`` of the release clone) the fixed
 session took two rounds (4 diodes, one violation left by the route, 4 more
 diodes) and its checks after routing and after fillers found 0 net and 0 pin
-violations; setup at its IR factor ended at -0.042 ns as in the run. It has
-not been in a full run.
+violations; setup at its IR factor ended at -0.042 ns as in the run. The
+release run below is the first full run with it.
 
 The ECO's first session also showed how the route after diodes can move
 timing: before it, setup at the IR factor 1.032 was +0.032 ns; after its 69
@@ -1011,6 +1014,78 @@ tree (``u_lms`` ring taps). The last session's repair brought it to -0.041 ns
 (one endpoint, ``engine[3].group_bad[3]``). Sign-off, without the IR factor,
 gives +0.218 ns.
 
+Release 1.3: the release run
+----------------------------
+
+The release run is a fresh clone of ``f3b5d64`` (design files of
+``fb9ff00``, the ECO's antenna loop of ``a3fdc97``) with an empty
+``build/``, 14 threads, started at 20:34 on 2026-12-22. ``make all`` took
+8,019 s, with the COEF_DATA sweep (``runs/coef_timing.rst``) on two threads
+beside it. ``signoff run --only
+bench,placement,slack,power,routing,exceptions,size --record`` then wrote
+``runs/signoff.csv`` (commit ``2c2744a``, 298 s), the clone was
+fast-forwarded to it, and the sign-off stage of ``make signoff`` ran
+(4,146 s, ``drc`` 4,134 s and ``lvs`` 2,149 s among it) with ``make
+bist_final`` beside it, followed by the sixteen own reports (782 s).
+
+The ECO's last session now needed two rounds of repair and routing, and its
+checks after routing and after the fillers found no violation::
+
+    eco: round 1, 4 diodes inserted, 0 antenna violations, 16 nets without wires
+    eco: round 2, 4 diodes inserted, 0 antenna violations, 3 nets without wires
+    eco: 0 nets without wires
+    eco: after, slow corner, 5_route.sdc, late cell derates x1.032
+    worst slack max 0.046
+    [INFO ANT-0002] Found 0 net violations.
+
+That sign-off stage passed 28 checks and found ``antenna`` clean, which it
+reported as a failure of the pending row ``dre_chip:antenna:nets``, since
+nothing failed under it any more::
+
+    FAIL  antenna      1 of 2 items passed, 71 s
+            fail pending/nets: nothing fails under the pending row dre_chip:antenna:nets: remove the row
+    PASS  drc          3 of 3 items passed, 4134 s
+    SIGNOFF FAIL dre_chip (not signed off): 28 passed; failed: antenna; open: routing;
+    not applicable: frozen, rebuilt, levels, faults
+
+The row was removed (commit ``cac6907``), and the whole sign-off run was
+repeated on the same database from a second clone of that commit, with
+``build/`` linked to the release build and an output folder of its own
+(``signoff run signoff/dre_chip.toml -j 8 --out
+build/signoff/dre_chip_release``, 3,917 s)::
+
+    PASS  antenna      1 of 1 items passed, 114 s
+    PASS  slack        42 of 42 items passed, 217 s
+    OPEN  routing      5 of 6 items passed, 668 s
+            fail top_layer: 43 nets above Metal5: afe_avdd[0] on TopMetal2 at 1330.000 105.000 um, ...
+    PASS  lvs          28 of 28 items passed, 1860 s
+    PASS  drc          3 of 3 items passed, 3906 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN dre_chip (not signed off): 29 passed; open: routing; not applicable: frozen,
+    rebuilt, levels, faults
+
+Every figure of the repeated run equals the first stage's (the two
+``report.json`` differ only in the RTL simulation time). ``routing`` is
+open on its ``tool:`` row alone, so release 1.3 meets the release rule:
+SIGNOFF OPEN on the bond-pad row only, with every own report passing.
+
+Every own report passed on the first sign-off stage's output, which the
+second run does not change: ``sta_ir`` +0.129 ns setup (x1.0217) and
++0.028 ns hold (x1.0171) in ``func``, +0.879 / +0.028 ns in ``shift``;
+``report_ir`` 0.290% / 0.286% at 1.25x; ``report_clocks`` ``clk`` skew
+0.570 ns and insertion 2.795 ns, SRAM offsets 0.137 to 0.391 ns, 2,269
+clock buffers; ``scan_sim_final`` chains of 1,944 and 3 x 1,943;
+``check_views`` 14 of 14; ``gating_compare`` 12 of 12. ``make bist_final``
+passed (1,202 s), and ``make lead_time`` gives the figures of
+``runs/reset_ports.rst`` unchanged (22.7 ns against 30 ns).
+
+The antenna loop also moved setup. Its reroute in the last session left the
+worst ``func`` path, ``hist3``'s read data into the BIST compare, at
++0.302 ns (+0.218 ns in the first run) and at +0.129 ns with the IR derate
+(+0.043 ns). The clock tree, power and IR drop are those of the first run
+within rounding, since both runs are the same flow up to the last ECO
+session.
+
 Release 1.2 against release 1.3:
 
 .. list-table::
@@ -1018,40 +1093,57 @@ Release 1.2 against release 1.3:
 
    * - figure
      - release 1.2 (``1e4f428``)
-     - release 1.3 (``fd26e98``)
+     - release 1.3, first run (``fd26e98``)
+     - release 1.3 (``cac6907``)
    * - verdict
      - SIGNOFF OPEN, ``tool:`` row only
      - SIGNOFF FAIL, ``antenna`` (1 net) besides the ``tool:`` row
+     - SIGNOFF OPEN, ``tool:`` row only
    * - power, typical
      - 25.520 mW
      - 25.191 mW
+     - 25.192 mW
    * - setup ``func`` slow / typ / fast
      - +0.408 / +2.578 / +3.346 ns
      - +0.218 / +2.628 / +3.374 ns
+     - +0.302 / +2.628 / +3.374 ns
+   * - setup ``func`` slow with the IR derate
+     - +0.250 ns
+     - +0.043 ns
+     - +0.129 ns
    * - setup ``shift`` slow
      - +1.132 ns
+     - +1.059 ns
      - +1.059 ns
    * - hold slow / typ / fast (both modes)
      - +0.199 / +0.127 / +0.054 ns
      - +0.101 / +0.061 / +0.038 ns
+     - +0.101 / +0.061 / +0.038 ns
    * - logic cells / registers
      - 31,518 / 7,767
+     - 31,514 / 7,787
      - 31,514 / 7,787
    * - placed cells, cell area, L utilization
      - 42,121, 834,138 um2, 52.5%
      - 42,028, 833,367 um2, 52.4%
+     - 42,031, 833,372 um2, 52.4%
    * - wire
      - 2.53 m
+     - 2.549 m
      - 2.549 m
    * - scan chains
      - 1,940 / 1,939 / 1,939 / 1,939
      - 1,944 / 1,943 / 1,943 / 1,943
+     - 1,944 / 1,943 / 1,943 / 1,943
    * - mutants
      - 26 of 30, 17 of 20
      - 26 of 30, 17 of 20
-   * - DRC, LVS
-     - 0 markers, 28 of 28
-     - 0 markers, 28 of 28
+     - 26 of 30, 17 of 20
+   * - antenna, DRC, LVS
+     - clean, 0 markers, 28 of 28
+     - 1 net, 0 markers, 28 of 28
+     - clean, 0 markers, 28 of 28
    * - BIST on the final netlist
+     - pass
      - pass
      - pass

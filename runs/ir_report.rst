@@ -3,8 +3,8 @@ Static IR drop at the power-virus load
 
 This file is written by ``flow/ir_report.py`` (``make ir_report``) from the sign-off solve in
 ``build/signoff/dre_chip/ir`` and the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 bcf2bb334951, the one that
-sign-off ran on), with the repository at commit fd26e98. Edit the script, not this file.
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 4c35b15503ac, the one that
+sign-off ran on), with the repository at commit 2c2744a. Edit the script, not this file.
 
 The solve
 ---------
@@ -32,13 +32,13 @@ same rails. Where a filler and a cell that draws current drop the same, the cell
      - limit
      - where
    * - VDD
-     - 150,402
+     - 150,406
      - 2.78 mV (0.232%)
      - 3.48 mV (0.290%)
      - 2.0%
      - ``clkbuf_0_clk_branch_000010_1_net`` (sg13g2_buf_16) at (709, 510), west arm, south end
    * - VSS
-     - 150,393
+     - 150,397
      - 2.74 mV (0.228%)
      - 3.43 mV (0.286%)
      - 2.0%
@@ -92,7 +92,7 @@ of the L above the keep-out and outside the zone. Each figure is the worst termi
      - 0.020%
      - ``pad_vss_0`` (sg13g2_IOPadVss) at (294, 1,509)
      - 0.030%
-     - ``IO_FILL_IO_WEST_8_45`` (sg13g2_Filler200) at (304, 1,342)
+     - ``IO_FILL_IO_WEST_8_40`` (sg13g2_Filler1000) at (304, 1,340)
 
 SRAM supply pins
 ----------------

@@ -14,6 +14,23 @@ Verdict: **pass**. Every mode keeps positive slack with the derate: setup at
 the slow corner +0.250 ns (``func``) and +0.957 ns (``shift``), hold at the
 fast corner +0.045 ns in both modes.
 
+Release 1.3
+-----------
+
+On the release 1.3 database (release run, fresh clone at ``f3b5d64``,
+``runs/closure.rst``, "Release 1.3: the release run") the same target
+passed with the derates of that database's solve (supply drop 3.48 mV +
+3.43 mV = 6.91 mV, factors 1.0217 slow and 1.0171 fast)::
+
+    sta_ir: func slow setup WNS 0.129 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0217 (3)
+    sta_ir: func slow setup SDC alone WNS 0.302 ns TNS 0.000 ns, endpoints failing 0
+    sta_ir: func fast hold WNS 0.028 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0171 (3)
+    sta_ir: shift slow setup WNS 0.879 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0217 (3)
+    sta_ir: shift fast hold WNS 0.028 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0171 (3)
+
+The worst setup path is still ``hist3``'s read data into the BIST compare.
+The release 1.2 figures below were not rerun.
+
 Derate
 ------
 

@@ -176,7 +176,7 @@ Runs
      - 0
      - 0 markers
      - 25.5 mW (51.8 in release 1.1), clock tree 10.5 mW, 834,138 um2 cells, L 52.5%
-   * - ``release_1.3`` run (``closure.rst``)
+   * - ``release_1.3`` first run (``closure.rst``)
      - ``fd26e98`` (design files of ``fb9ff00``), fresh clone, ``make all`` 8,387 s, sign-off stage 4,437 s, own reports 647 s
      - SIGNOFF FAIL: ``antenna`` (1 clock net, ratio 204.73 of 200), ``routing`` open on its ``tool:`` row, 28 passed; every own report passes
      - +0.218 (``func`` slow); slack 42 of 42; +0.043 at the IR derate
@@ -185,3 +185,12 @@ Runs
      - 0
      - 0 markers
      - 25.2 mW, 833,367 um2 cells, L 52.4%
+   * - ``release_1.3`` release run (``closure.rst``)
+     - ``f3b5d64`` (design files of ``fb9ff00``), fresh clone, ``make all`` 8,019 s, sign-off stage 4,146 s, own reports 782 s; sign-off repeated at ``cac6907`` on the same database
+     - SIGNOFF OPEN: ``routing`` open on its ``tool:`` row only, 29 passed; every own report passes
+     - +0.302 (``func`` slow); slack 42 of 42; +0.129 at the IR derate
+     - 0.000
+     - +0.038 (fast); +0.028 at the IR derate
+     - 0
+     - 0 markers
+     - 25.2 mW, 833,372 um2 cells, L 52.4%

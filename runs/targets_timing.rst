@@ -2,8 +2,8 @@ Interface timing
 ================
 
 This file is written by ``flow/targets_table.py`` (``make report_targets``) from the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 bcf2bb334951) with the parasitics of its sign-off run in
-``build/signoff/dre_chip``, with the repository at commit fd26e98. Edit the scripts, not
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 4c35b15503ac) with the parasitics of its sign-off run in
+``build/signoff/dre_chip``, with the repository at commit 2c2744a. Edit the scripts, not
 this file.
 
 Each mode is timed with its own SDC as sign-off times it: the kit Liberty of the corner, propagated
@@ -56,7 +56,7 @@ Results
      - not timed, ``u_afe/mclk`` at 0
    * - AFE outputs
      - +76.979
-     - +81.400
+     - +81.401
      - not timed, ``u_afe/mclk`` at 0
      - not timed, ``u_afe/mclk`` at 0
    * - SPI inputs
@@ -75,14 +75,14 @@ Results
      - +1.059
      - +22.758
    * - whole design (not judged)
-     - +0.218
+     - +0.302
      - +0.038
      - +1.059
      - +0.038
    * - sign-off's ``slack``
-     - +0.218
+     - +0.302
      - +0.038
-     - +1.059
+     - +1.058
      - +0.038
    * - clock uncertainty
      - 0.220
@@ -145,7 +145,7 @@ Worst endpoints
      - mod_clk to mod_clk
    * - ``func`` hold
      - AFE outputs
-     - +81.400
+     - +81.401
      - ``u_afe/data_high[6]``
      - ``u_core/u_afe_port/afe_word[6]$_DFF_NN0_/D``
      - mod_clk to mod_clk

@@ -23,47 +23,48 @@ are in `runs/`; the release runs are in `runs/closure.rst`.
 
 ## Targets
 
-The design is **not signed off**. Release 1.3's run gives **SIGNOFF FAIL**:
-`antenna` fails on one clock net (ratio 204.73 against 200), besides the
-pending bond-pad row of `routing` whose reason starts with `tool:`. The
-antenna miss now stands in `signoff/pending` with its figure; the ECO fix for
-it (`a3fdc97`) was tried on the last ECO session only and has not been in a
-full run. Release 1.2 (commit `1e4f428`, below) remains the last release
-with SIGNOFF OPEN on the `tool:` row only.
+Release 1.3 gives **SIGNOFF OPEN** on the pending bond-pad row of `routing`
+only, whose reason starts with `tool:`; the other 29 checks pass, so the
+design is not signed off by the letter of the command (only SIGNOFF PASS
+is), and that one row stands open for the reason given under "Open items".
 
-Release 1.3 is commit `fd26e98` (design files of `fb9ff00`). It mends the
-chip reset at the ports (section "Release 1.3"). Its fresh clone ran `make
-all` (flow, ECO, GDS, views) in 8,387 s, then `signoff run --record` for
-`runs/signoff.csv`, then the sign-off stage of `make signoff` (4,437 s,
-28 checks passed, `record` 17 of 17) and its own reports (`runs/closure.rst`,
-"Release 1.3: reset at the ports"). Every own report passed (647 s: `report_ir`, `sta_ir`,
-`report_clocks_final`, `scan_sim_final`, `ir_report`, `unit_power`,
-`check_views` 14 of 14, `report_targets`, `gating_compare`, the clock power
-and the fault targets). Every figure
-below comes from that run unless the row says otherwise. RTL freeze was
-declared at `b8136d0`; releases 1.2 and 1.3 change the RTL after it with the
-reasons and reviews in `doc/design_review.rst` ("Fourth round", "Fifth
-round"). The outline is fixed: die 2,640 um square, core 360 to 2,280 um, AFE
-at (1,280, 360) to (2,280, 1,360). Setup is taken at the slow corner and hold
-at the fast one unless stated.
+Release 1.3 is commit `cac6907`. Its database was built by a fresh clone of
+`f3b5d64` (design files of `fb9ff00`, the ECO's antenna loop of `a3fdc97`),
+which ran `make all` (flow, ECO, GDS, views) in 8,019 s, then `signoff run
+--record` for `runs/signoff.csv` (`2c2744a`), then the sign-off stage of
+`make signoff` (4,146 s) and its own reports (782 s). That stage passed 28
+checks and found `antenna` clean, and failed only because the pending
+antenna row had nothing left under it. The row was removed in `cac6907`,
+and the whole sign-off run was repeated on the same database at that commit
+(`runs/closure.rst`, "Release 1.3: the release run"). Every own report
+passed (`report_ir`, `sta_ir`, `report_clocks_final`, `scan_sim_final`,
+`ir_report`, `unit_power`, `check_views` 14 of 14, `report_targets`,
+`gating_compare`, the clock power and the fault targets), and so did `make
+bist_final`. Every figure below comes from that run unless the row says
+otherwise. RTL freeze was declared at `b8136d0`; releases 1.2 and 1.3
+change the RTL after it with the reasons and reviews in
+`doc/design_review.rst` ("Fourth round", "Fifth round"). The outline is
+fixed: die 2,640 um square, core 360 to 2,280 um, AFE at (1,280, 360) to
+(2,280, 1,360). Setup is taken at the slow corner and hold at the fast one
+unless stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, power-virus workload | at most 36.0 mW at the typical corner (the project's goal, aim 30 mW) | 25.19 mW (release 1.2: 25.52, release 1.1: 51.82 mW); clock 10.02 mW in sign-off's split | signoff `power`; `make unit_power` gives 25.474 / 20.618 / 31.808 mW at typical / slow / fast |
+| power, power-virus workload | at most 36.0 mW at the typical corner (the project's goal, aim 30 mW) | 25.19 mW (release 1.2: 25.52, release 1.1: 51.82 mW); clock 10.02 mW in sign-off's split | signoff `power`; `make unit_power` gives 25.475 / 20.619 / 31.810 mW at typical / slow / fast |
 | frame throughput | at most 1,408 clk cycles a frame | 1,408 | signoff `bench`, `test=workload` |
 | cells | about 31,000 (ceiling 62,000) | 31,514 logic cells (34,605 synthesized, buffers and ties included); 7,787 registers | signoff `size` |
 | die area | at most 6,969,600 um2 (fixed at freeze) | 6,969,600 um2 | signoff figures |
-| utilization of the L | 53% | 52.4% on the final database (833,367 um2 of cells and 530,842 um2 of SRAMs in 2,600,998 um2); 49.4% at placement | `make util_l` (run beside the sign-off stage) |
-| setup, slow corner (WNS) | not negative | `func` +0.218 ns (`hist3` read data into the BIST compare); `shift` +1.059 ns (`tdm_ovl[1]` with 10 pF); signoff `slack` 42 of 42 | signoff `slack` |
+| utilization of the L | 53% | 52.4% on the final database (833,372 um2 of cells and 530,842 um2 of SRAMs in 2,600,998 um2); 49.4% at placement | `make util_l` (run beside the sign-off stage) |
+| setup, slow corner (WNS) | not negative | `func` +0.302 ns (`hist3` read data into the BIST compare); `shift` +1.059 ns (`tdm_ovl[1]` with 10 pF); signoff `slack` 42 of 42 | signoff `slack` |
 | setup, typical and fast | not negative | `func` +2.628 / +3.374 ns, `shift` +4.408 / +6.149 ns | signoff `slack` |
 | hold, slow / typical / fast | not negative | `func` +0.101 / +0.061 / +0.038 ns, `shift` the same (FIR word register into the `look2` data input at fast) | signoff `slack` |
-| timing at the power-virus IR drop | not negative | pass: `func` setup +0.043 ns (late cell derate x1.0217), hold +0.028 ns (x1.0171); `shift` setup +0.879 ns, hold +0.028 ns (release 1.2: +0.250 / +0.045 ns) | `make sta_ir` |
+| timing at the power-virus IR drop | not negative | pass: `func` setup +0.129 ns (late cell derate x1.0217), hold +0.028 ns (x1.0171); `shift` setup +0.879 ns, hold +0.028 ns (release 1.2: +0.250 / +0.045 ns) | `make sta_ir` |
 | slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 limit items pass at every corner | signoff `electrical` |
-| clocks | skew, latency, clock-pin slew 150 ps | 19 of 19; own report at the slow corner: `clk` skew 0.570 ns (limit 0.6, aim 0.5; release 1.2: 0.347) and insertion 2.795 ns, 11 to 17 stages, SRAM clock pins 0.139 to 0.391 ns early (limit 0.5), 2,269 clock buffers, none on the keep-out | signoff `clocks`; `make report_clocks_final` |
+| clocks | skew, latency, clock-pin slew 150 ps | 19 of 19; own report at the slow corner: `clk` skew 0.570 ns (limit 0.6, aim 0.5; release 1.2: 0.347) and insertion 2.795 ns, 11 to 17 stages, SRAM clock pins 0.137 to 0.391 ns early (limit 0.5), 2,269 clock buffers, none on the keep-out | signoff `clocks`; `make report_clocks_final` |
 | static IR drop | 2% at 1.25x, 1.5% at clock cells | signoff `ir` 2 of 2; VDD 0.232% (2.78 mV) at 1x and 0.290% at 1.25x, VSS 0.228% (2.74 mV) and 0.286%, both at the south end of the west arm; clock cells (2,377) 0.290% and 0.286%; the planted clock-cell drop fails as it must | signoff `ir`; `make report_ir` |
-| antenna | no violation | **fail**: 1 net, `clk_branch_011010_1_net` on Metal4 at `hist2`'s clock gate, ratio 204.73 against 200 (pending) | signoff `antenna` |
+| antenna | no violation | pass (the first release 1.3 run failed on one clock net at ratio 204.73 against 200) | signoff `antenna` |
 | LVS | clean | 28 of 28 | signoff `lvs` |
-| DRC with density, seal ring and fill | clean | pass: 0 markers outside the black boxes, density included (4,425 s; the kit's 947 bond-pad markers not counted) | signoff `drc` |
+| DRC with density, seal ring and fill | clean | pass: 0 markers outside the black boxes, density included (3,906 s; the kit's 947 bond-pad markers not counted) | signoff `drc` |
 | routing | Metal2 to Metal5, clean | 5 of 6: the 43 bond-pad ports on TopMetal2 (the `tool:` row); 0 router violations; 2.549 m of wire | signoff `routing` |
 | crossings, structure, equivalence | listed schemes; no loop or undriven net; netlist equals RTL | 10 of 10; 6 of 6; `equiv` 6 of 6, `rtl` 6 of 6 | signoff |
 | scan | four equal chains | chains of 1,944, 1,943, 1,943 and 1,943 flops (`check_floorplan`); shift simulation passes on the final database (1,960 bits each) | `make check_floorplan`, `make scan_sim_final` |
@@ -75,9 +76,8 @@ at the fast one unless stated.
 
 ## Release 1.3
 
-Release 1.3 is commit `fd26e98`, recorded from its fresh-clone run, which
-ended **SIGNOFF FAIL** on one antenna violation (`runs/closure.rst`, "Release 1.3: reset at the ports", with a
-table of release 1.2 against release 1.3). It changes the RTL after freeze
+Release 1.3 is commit `cac6907` (`runs/closure.rst`, "Release 1.3: the
+release run", with a table of release 1.2 against release 1.3). It changes the RTL after freeze
 for the chip reset at the ports, with the reason and the review in
 `doc/design_review.rst` ("Fifth round"):
 
@@ -126,24 +126,21 @@ once in their tools by `make check_views` (`runs/views_load.rst`):
 
 Open items:
 
-- `antenna` `nets` (pending): one clock net of the release 1.3 database at
-  ratio 204.73 against 200. The last ECO session routed after its diodes and
-  only reported the check; `flow/eco.tcl` now repeats repair and routing until
-  the check is clean and stops otherwise (`a3fdc97`). On a copy of that
-  session's input it took two rounds and ended with 0 violations; it has not
-  been in a full run, so no database of this release passes `antenna`.
 - `routing` `top_layer` (pending, `tool:`): signoff counts the 43 bond-pad
   openings on TopMetal2 as signal nets above Metal5. No signal wire or guide
   runs above Metal5 (`check_floorplan` item `routing_above_metal5` stands in).
-  Tried again in the release 1.3 run with signoff 1.6d: the same 43 ports.
+  Tried again in both release 1.3 runs with signoff 1.6d: the same 43 ports.
 - The tightest margins are hold: +0.038 ns at the fast corner (a FIR word
-  register into the `look2` data input), and setup +0.218 ns at the slow
-  corner, 0.19 ns less than release 1.2. The ECO's last session ended at
-  -0.041 ns with its conservative IR factor of 1.032.
+  register into the `look2` data input), and setup +0.302 ns at the slow
+  corner (+0.129 ns with the IR derate), 0.11 ns less than release 1.2.
+  `clk` skew is 0.570 ns against the specification's 0.6 ns.
 - In the ECO's first session the route after the diodes left the reset tree
   1.15 ns late at 849 recovery endpoints (with the IR factor); the last
   session's repair recovered it. The reset tree also carries a hold buffer
   that the ECO placed for the boundary reset's removal check.
+- The ECO's antenna loop reroutes after each repair, so the last session's
+  setup moves with it: +0.046 ns at its IR factor in the release run, where
+  the first run's session ended at -0.041 ns.
 - Mutants: 26 of 30 caught, exactly the bar, and 17 of 20 control. The
   survivors are those of release 1.2 under new numbers (14, 15, 21 and 29;
   control 99, 107 and 110, the last being the locked bench's BIST restart
@@ -166,7 +163,7 @@ Open items:
 - The timing model has no usable TDM arcs (`doc/integration.rst`).
 
 `runs/signoff.csv` holds the figures of the release 1.3 database (power
-25.191 mW, setup slack +0.218 ns, hold slack +0.038 ns, cell area 833,367
+25.192 mW, setup slack +0.302 ns, hold slack +0.038 ns, cell area 833,372
 um2, 2.549 m of wire), written by `signoff run --only
 bench,placement,slack,power,routing,exceptions,size --record` on the release
 clone after `make all`, before its sign-off stage.
@@ -176,7 +173,10 @@ estimates, as `runs/ir_report.rst` and `doc/integration.rst` say.
 
 ### Earlier releases
 
-Release 1.2 was commit `1e4f428` (design files of `f234a7c` with the ECO fix
+Release 1.3's first run, at `fd26e98` (design files of `fb9ff00`), ended
+SIGNOFF FAIL on one antenna net (ratio 204.73 against 200) that the ECO's
+last route made and only reported; `a3fdc97` fixed the ECO before the
+release run. Release 1.2 was commit `1e4f428` (design files of `f234a7c` with the ECO fix
 of `4f9512c`): SIGNOFF OPEN on the `tool:` row only, every own report
 passing, 25.5 mW, setup +0.408 ns, hold +0.054 ns. Release 1.1 was commit
 `7add818` (run at `1932586`, sign-off at `d02c998`): SIGNOFF OPEN on the
