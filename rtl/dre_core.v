@@ -131,6 +131,7 @@ wire [23:0] coef_wr_data;
 wire        coef_wr_done;
 wire        coef_rd_req;
 wire [7:0]  coef_rd_addr;
+wire        coef_rd_grant;
 wire        coef_rd_done;
 wire [23:0] coef_rd_data;
 
@@ -173,6 +174,7 @@ dre_regs u_regs (
   .coef_wr_done(coef_wr_done),
   .coef_rd_req(coef_rd_req),
   .coef_rd_addr(coef_rd_addr),
+  .coef_rd_grant(coef_rd_grant),
   .coef_rd_done(coef_rd_done),
   .coef_rd_data(coef_rd_data)
 );
@@ -296,6 +298,7 @@ dre_fir #(
   .coef_refused(coef_refused),
   .coef_rd_req(coef_rd_req),
   .coef_rd_addr(coef_rd_addr),
+  .coef_rd_grant(coef_rd_grant),
   .coef_rd_done(coef_rd_done),
   .coef_rd_data(coef_rd_data),
   .lms_start(lms_start),

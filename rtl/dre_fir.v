@@ -40,6 +40,7 @@ module dre_fir #(
   output reg         coef_refused,
   input              coef_rd_req,
   input      [7:0]   coef_rd_addr,
+  output             coef_rd_grant,
   output reg         coef_rd_done,
   output reg [23:0]  coef_rd_data,
   input              lms_start,
@@ -294,6 +295,8 @@ wire write_refuse = bist_guard | (running & (coef_wr_addr[7] == active_set));
 wire write_grant = write_take & ~write_refuse;
 wire read_busy = read_issued | read_returned | read_held | coef_rd_done;
 wire read_take = coef_rd_req & ~read_busy & ~bist_guard & ~tap_slot & ~write_take;
+
+assign coef_rd_grant = read_take;
 
 always @(posedge clk or negedge rst_sync_n) begin
   if (!rst_sync_n) begin

@@ -38,6 +38,7 @@ module dre_regs (
   input             coef_wr_done,
   output reg        coef_rd_req,
   output reg [7:0]  coef_rd_addr,
+  input             coef_rd_grant,
   input             coef_rd_done,
   input      [23:0] coef_rd_data
 );
@@ -215,9 +216,14 @@ end
 // COEFFICIENT FETCH
 // A fetch can still be pending when a write arrives. dre_fir must serve the
 // write first, or a 20 MHz write burst can overrun the held word.
+// A fetch request waits until dre_fir grants it a coef cycle. When COEF_ADDR
+// changes before the grant, the request is withdrawn, so that the fetch of
+// the new address takes the next free cycle. A fetch granted before the
+// change is discarded when its word returns.
 reg        bist_busy_q;
 reg        fetch_to_next;
-reg        fetch_discard;
+reg        fetch_flight;  // granted, word not yet returned
+reg        fetch_discard; // the granted fetch is for an old address
 reg [23:0] current_word;  // word at COEF_ADDR
 reg        current_valid;
 reg [23:0] next_word;     // word at COEF_ADDR + 1
@@ -226,7 +232,8 @@ reg        next_valid;
 wire bist_finished = bist_busy_q && !bist_busy;
 wire coef_invalidate = write_coef_addr || coef_advance || bist_finished;
 wire fetch_kill = coef_invalidate || coef_commit;
-wire fetch_idle = !coef_rd_req && !coef_wr_req && !write_coef_data && !bist_busy && !fetch_kill;
+wire fetch_live = fetch_flight && !fetch_discard;
+wire fetch_idle = !coef_rd_req && !fetch_live && !coef_wr_req && !write_coef_data && !bist_busy && !fetch_kill;
 wire fetch_current = fetch_idle && !current_valid;
 wire fetch_next = fetch_idle && current_valid && next_wanted && !next_valid;
 wire fetch_store = coef_rd_done && !fetch_discard && !fetch_kill;
@@ -237,6 +244,7 @@ always @(posedge clk or negedge rst_sync_n) begin
     coef_rd_req <= 1'b0;
     coef_rd_addr <= 8'd0;
     fetch_to_next <= 1'b0;
+    fetch_flight <= 1'b0;
     fetch_discard <= 1'b0;
   end else begin
     bist_busy_q <= bist_busy;
@@ -245,14 +253,20 @@ always @(posedge clk or negedge rst_sync_n) begin
       coef_rd_req <= 1'b1;
       coef_rd_addr <= fetch_next ? coef_addr + 8'd1 : coef_addr;
       fetch_to_next <= fetch_next;
-    end else if (coef_rd_done) begin
+    end else if (coef_rd_grant || fetch_kill) begin
       coef_rd_req <= 1'b0;
     end
 
-    if (coef_rd_done)
+    // dre_fir grants no fetch while one is in flight.
+    if (coef_rd_grant) begin
+      fetch_flight <= 1'b1;
+      fetch_discard <= fetch_kill;
+    end else if (coef_rd_done) begin
+      fetch_flight <= 1'b0;
       fetch_discard <= 1'b0;
-    else if (coef_rd_req && fetch_kill)
+    end else if (fetch_flight && fetch_kill) begin
       fetch_discard <= 1'b1;
+    end
   end
 end
 

@@ -1,12 +1,12 @@
 COEF_BUILD ?= $(TB_BUILD)/coef
 COEF_THREADS ?= 2
 COEF_STEP ?= 1
-COEF_ADDR_GAP_NS ?= 1250
-COEF_DATA_GAP_NS ?= 2200
+COEF_ADDR_GAP_NS ?= 400
+COEF_DATA_GAP_NS ?= 1250
 COEF_FAULT_ADDR_GAP_NS ?= 200
 COEF_FAULT_DATA_GAP_NS ?= 1000
 COEF_TIMEOUT ?= 900
-COEF_CASES := addr stale data pair
+COEF_CASES := addr stale data pair burst
 COEF_SOURCES := tb/dre_tb_pkg.sv tb/dre_afe_model.v tests/coef/dre_coef_tb.sv
 COEF_RUN = timeout $(COEF_TIMEOUT) $(COEF_BUILD)/obj/dre_coef_tb +step=$(COEF_STEP)
 

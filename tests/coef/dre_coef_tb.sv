@@ -5,7 +5,7 @@ module dre_coef_tb;
 localparam real PERIOD_NS = 7.398;
 localparam int FRAME = 1408;
 localparam int FIR_READS = 1024;
-localparam int CASES = 4;
+localparam int CASES = 5;
 localparam int MAX_ERRORS = 20;
 localparam int MAX_MISS_LINES = 12;
 
@@ -29,6 +29,7 @@ localparam int CASE_ADDR = 0;
 localparam int CASE_STALE = 1;
 localparam int CASE_DATA = 2;
 localparam int CASE_PAIR = 3;
+localparam int CASE_BURST = 4;
 
 // PINS
 logic clk = 1'b0;
@@ -91,8 +92,8 @@ wire fetch_request = dut.u_core.u_regs.coef_rd_req;
 wire write_request = dut.u_core.u_regs.coef_wr_req;
 
 // SETTINGS
-longint addr_gap_ns = 1250;
-longint data_gap_ns = 2200;
+longint addr_gap_ns = 400;
+longint data_gap_ns = 1250;
 int phase_step = 1;
 logic verbose = 1'b0;
 real watchdog_ms = 200.0;
@@ -343,7 +344,7 @@ task automatic start_datapath();
 endtask
 
 // TRIALS
-string case_name [CASES] = '{"addr", "stale", "data", "pair"};
+string case_name [CASES] = '{"addr", "stale", "data", "pair", "burst"};
 int trials [CASES];
 int misses [CASES];
 int miss_lines = 0;
@@ -422,6 +423,7 @@ task automatic run_trial(input int kind, input int phase);
     CASE_STALE: first = 128 + phase % 120;
     CASE_DATA: first = 128 + phase % 127;
     CASE_PAIR: first = 128 + phase % 126;
+    CASE_BURST: first = 128 + phase % 125;
   endcase
 
   // setup, settled before the timed part
@@ -439,6 +441,9 @@ task automatic run_trial(input int kind, input int phase);
   // moves COEF_ADDR on at its write slot instead, so that fetch can still wait
   // when COEF_ADDR is written. In the pair case the second word meets the
   // fetch that the first word's slot started, and takes the free cycle first.
+  // In the burst case a three-word COEF_DATA read moves COEF_ADDR on and
+  // starts the fetch of the word after, which can still wait when COEF_ADDR
+  // is written.
   case (kind)
     CASE_ADDR: begin
       target = 128 + (phase + 37) % 128;
@@ -469,6 +474,17 @@ task automatic run_trial(input int kind, input int phase);
       spi_out[1] = coef_model[first + 1];
       spi_transfer(1'b0, COEF_DATA_ADDR, 2);
       gap_ns = data_gap_ns;
+    end
+    CASE_BURST: begin
+      target = 128 + (phase + 83) % 128;
+      spi_transfer(1'b1, COEF_DATA_ADDR, 3);
+      for (int k = 0; k < 3; k++)
+        if (spi_in[k] !== coef_model[first + k])
+          error($sformatf("burst trial at phase %0d read word %0d as %06h, expected %06h", phase, first + k,
+                          spi_in[k], coef_model[first + k]));
+      short_gap();
+      spi_write(COEF_ADDR_ADDR, 24'(target));
+      gap_ns = addr_gap_ns;
     end
   endcase
   edge_time = last_edge_time;
