@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the plan
 alone, in two rounds, the changed physical plan again after the first full
-pass, the clock gating and clock tree of release 1.2 in a fourth round, and
-the reset of the dividers and pin registers of release 1.3 in a fifth. Each
-finding below has its failing case, its severity,
+pass, the clock gating and clock tree of release 1.2 in a fourth round, the
+reset of the dividers and pin registers of release 1.3 in a fifth, and the
+coefficient fetch of release 1.4 in a sixth. Each finding below has its failing case, its severity,
 the fix now in the specification, and the test or run that covers it. The
 last column says whether that test or run exists and passes; a figure in it
 names the run that gave it.
@@ -517,6 +517,68 @@ reviewed from the requirements and the plan alone (RP-01 to RP-06).
      - The reset table and the plan now give the window (14 ``clk`` cycles)
        and what the TDM pins carry in it.
      - bench port monitors
+
+Sixth round: coefficient fetch
+------------------------------
+
+A ``COEF_DATA`` read could return the ``ID`` value instead of the word at
+``COEF_ADDR`` when the host wrote ``COEF_ADDR`` shortly after a
+``COEF_DATA`` write, with the 400 ns gap that the interface gave up to
+release 1.2.
+Release 1.4 changes the RTL after freeze for it (``dre_regs``, ``dre_fir``,
+``dre_core``). The reason is the failing testbench case below (CF-01). The
+changed fetch was then reviewed from the interface alone (CF-02, CF-03).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - CF-01
+     - One MAC lane, datapath running, set 1 inactive. A ``COEF_DATA``
+       write moves ``COEF_ADDR`` on at its write slot, and the fetch of the
+       next word waits for a free ``coef`` cycle. ``COEF_ADDR`` is written
+       50 ns later and read 400 ns after that. The waiting fetch kept its
+       request and took the next free cycle, and the fetch of the new
+       address waited for the one after: the word came up to 262 cycles
+       after the change, and the read returned ``ID``.
+     - high
+     - ``dre_fir`` returns ``coef_rd_grant``. ``dre_regs`` withdraws a
+       request that has no grant when ``COEF_ADDR`` changes, and discards
+       the word of one granted before. The interface gives 135 cycles
+       (1 us) again, 400 ns after a ``COEF_ADDR`` write and 1.25 us after a
+       ``COEF_DATA`` write.
+     - ``make coef_timing`` at those gaps, case ``stale`` (this sequence at
+       every phase of the frame) and ``pair``: 89 and 436 misses on the
+       release 1.3 RTL, none on commit ``756360e``
+       (``runs/coef_timing.rst``)
+   * - CF-02
+     - The same wait after the ``COEF_ADDR`` increments of a burst read
+       and of the write slot.
+     - high
+     - The same mend: every change of ``COEF_ADDR`` withdraws or discards
+       the fetch under way.
+     - ``make coef_timing`` cases ``pair`` (a write slot) and ``burst`` (a
+       three-word read, then ``COEF_ADDR``); at 20 MHz the ``burst`` case
+       never finds a fetch waiting, so it shows the rule and not the mend
+   * - CF-03
+     - A fetch granted just before the change holds the ``coef`` read
+       pipeline for four more cycles, which could push the new fetch past
+       the end of a run of free cycles.
+     - low
+     - None needed: it needs two changes of ``COEF_ADDR`` within five
+       cycles. Transfers and the words of a burst reach ``clk`` at least
+       24 ``spi_sclk`` periods (162 cycles) apart, and a word's write slot
+       comes at most 129 cycles after it arrives, so changes are at least
+       33 cycles apart. While the FIR passes run, free cycles are single,
+       so the held pipeline costs nothing there.
+     - ``make coef_timing``: no case stored a word later than 135 cycles
+       after its address change (``stale`` discarded a granted fetch in
+       28 trials)
 
 Mutant survivors
 ----------------

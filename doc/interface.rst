@@ -310,20 +310,22 @@ writes. During BIST every coefficient write is refused and sets
 
 A read of ``COEF_DATA`` returns the word that was fetched from ``COEF_ADDR``
 after its last change. A fetch takes the next free ``coef`` cycle that no
-write claims, and a fetch still waiting when ``COEF_ADDR`` changes takes its
-cycle first and is discarded. The word is stored four cycles after its
-``coef`` cycle. While the datapath runs, it is therefore ready at most 262
-``clk`` cycles (1.94 us) after ``COEF_ADDR`` was written or incremented. Within a burst read each next word has 24 ``spi_sclk`` periods,
-and no write is waiting then.
+write claims. A fetch that has not had its cycle when ``COEF_ADDR`` changes
+is dropped, and one that has is discarded, so only the fetch of the current
+address waits for a cycle. The word is stored four cycles after its ``coef``
+cycle. While the datapath runs, it is therefore ready at most 135 ``clk``
+cycles (1 us) after ``COEF_ADDR`` was written or incremented. Within a burst
+read each next word has 24 ``spi_sclk`` periods, and no write is waiting
+then.
 
 Before the transfer that reads ``COEF_DATA``, the host must keep ``spi_cs_n``
-high for at least 1.25 us after a write to ``COEF_ADDR`` and at least 2.2 us
+high for at least 400 ns after a write to ``COEF_ADDR`` and at least 1.25 us
 after a write to ``COEF_DATA``. The read loads word 0 on edge 16, at least
 757 ns after ``spi_cs_n`` falls. A written word reaches ``clk`` within three
 cycles (22 ns) of its last edge, and a ``COEF_DATA`` word waits up to 129
 cycles (954 ns) for its write slot before ``COEF_ADDR`` increments. The
-fetched word is then ready at most 1.96 us after the last edge of a
-``COEF_ADDR`` write and 2.92 us after that of a ``COEF_DATA`` write.
+fetched word is then ready at most 1.02 us after the last edge of a
+``COEF_ADDR`` write and 1.98 us after that of a ``COEF_DATA`` write.
 
 Set select and datapath settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -560,7 +560,7 @@ endtask
 task automatic sweep(input int kind);
   for (int phase = 0; phase < FRAME; phase += phase_step)
     run_trial(kind, phase);
-  $display("case %-5s trials %0d misses %0d (not ready %0d, other word %0d), latency from the last edge %0.1f cycles (%0.1f ns, phase %0d, last edge at fc %0d), from the address change %0d cycles, least margin to edge %0d %0.1f ns, a waiting fetch discarded in %0d trials",
+  $display("case %-5s trials %0d misses %0d (not ready %0d, other word %0d), latency from the last edge %0.1f cycles (%0.1f ns, phase %0d, last edge at fc %0d), from the address change %0d cycles, least margin to edge %0d %0.1f ns, a fetch discarded in %0d trials",
            case_name[kind], trials[kind], misses[kind], not_ready[kind], stale[kind], edge_latency_max[kind],
            edge_latency_max[kind] * PERIOD_NS, edge_latency_phase[kind], edge_latency_fc[kind],
            change_latency_max[kind], LOAD_EDGE, margin_min[kind], discarded[kind]);
