@@ -674,3 +674,38 @@ mutant_proof`` still proves it on the gated crossfade). Two are new:
        one would; the bench is held fixed, so the survivor is listed here and
        in the release record, and the check passes without it.
 
+
+Release 1.4
+~~~~~~~~~~~
+
+On the RTL with the coefficient fetch mend (``make function``, commit
+``756360e``) the check caught 26 of 30 (26 needed) and 18 of 20 control
+mutants (14 needed). The survivors of the first draw are 14, 15, 21 and 29,
+the mutants 13, 15, 21 and 29 above under the numbers of release 1.3. The
+control draw changed with the RTL, and two of it survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - mutant
+     - change
+     - why it survives
+   * - 100 (control)
+     - ``coef_wr_done`` in ``dre_fir`` never reset
+     - No pin can show it in a two-state run. The register takes
+       ``write_take`` at every ``clk`` edge, and ``write_take`` is 0 while
+       the reset holds ``coef_wr_req`` low, so it is 0 from the first edge
+       of the reset on, as with the reset.
+   * - 109 (control)
+     - ``next_wanted`` in ``dre_regs`` held at 1 after a transfer that is
+       not a ``COEF_DATA`` read
+     - No run of the locked bench shows it, and with the documented gaps
+       no pin can. The port then also fetches the word after ``COEF_ADDR``
+       ahead outside a burst read. That fetch only takes a ``coef`` cycle
+       that no write or other fetch claims, a change of ``COEF_ADDR``
+       withdraws or discards it, and its word is used only by a burst
+       read's commit, which would have fetched the same word. A discarded
+       one holds the read pipeline for up to four cycles (CF-03), so the
+       new word can come a few cycles after the 135 of the rule, still
+       more than ten cycles before a read 400 ns later loads it.

@@ -2,7 +2,8 @@
 # The clock gates of release 1.2 must leave every register's value in every cycle as it
 # was. Both RTL versions run the bench with a dump of the chip, and compare_registers.py
 # compares each variable's changes. The reference carries release 1.3's reset mend
-# (reset_mend.patch), which the bench's port checks need. The BIST mismatch registers may differ: outside a
+# (reset_mend.patch), which the bench's port checks need, and release 1.4's coefficient
+# fetch mend (fetch_mend.patch), which changes the fetch registers. The BIST mismatch registers may differ: outside a
 # test they no longer follow the SRAM outputs, and only a compare, which follows a read
 # with the gate open, uses them.
 GATING_REFERENCE ?= 7add818
@@ -16,11 +17,12 @@ GATING_VERILATOR = verilator --binary --timing --trace -j $(TB_THREADS) -Wno-fat
 
 .PHONY: gating_compare gating_fault
 
-$(GATING_BUILD)/reference/rtl: tests/gating/reset_mend.patch
+$(GATING_BUILD)/reference/rtl: tests/gating/reset_mend.patch tests/gating/fetch_mend.patch
 	rm -rf $@
 	mkdir -p $(GATING_BUILD)/reference
 	git archive $(GATING_REFERENCE) rtl | tar -x -C $(GATING_BUILD)/reference
 	patch -d $(GATING_BUILD)/reference -p1 --no-backup-if-mismatch < tests/gating/reset_mend.patch
+	patch -d $(GATING_BUILD)/reference -p1 --no-backup-if-mismatch < tests/gating/fetch_mend.patch
 
 $(GATING_BUILD)/reference/obj/trace_tb: $(GATING_BUILD)/reference/rtl $(TB_MODELS) $(TB_SOURCES) tests/gating/trace_top.sv
 	$(GATING_VERILATOR) --Mdir $(GATING_BUILD)/reference/obj -o trace_tb $(GATING_BENCH) \
