@@ -290,39 +290,39 @@ slow corner and 0.88 at the fast one. There is no crosstalk delay analysis.
    * - figure
      - value
    * - power, workload, typical corner
-     - 25.2 mW
+     - 25.1 mW
    * - static IR drop VDD, 1x / 1.25x
-     - 0.232% (2.78 mV) / 0.290%
+     - 0.218% (2.61 mV) / 0.272%
    * - static IR drop VSS, 1x / 1.25x
-     - 0.228% (2.74 mV) / 0.286%
+     - 0.214% (2.57 mV) / 0.268%
    * - IR drop at clock-tree cells, 1.25x
-     - 0.290%
+     - 0.272%
    * - setup WNS, ``func``, slow / typical / fast
-     - +0.302 / +2.628 / +3.374 ns
+     - +0.422 / +2.547 / +3.321 ns
    * - hold WNS, ``func``, slow / typical / fast
-     - +0.101 / +0.061 / +0.038 ns
+     - +0.214 / +0.135 / +0.069 ns
    * - setup WNS, ``shift``, slow / typical / fast
-     - +1.059 / +4.408 / +6.149 ns
+     - +1.061 / +4.402 / +6.135 ns
    * - hold WNS, ``shift``, slow / typical / fast
-     - +0.101 / +0.061 / +0.038 ns
+     - +0.214 / +0.135 / +0.069 ns
    * - setup at the slow corner with the 1.25x IR drop as a derate,
        ``func`` / ``shift``
-     - +0.129 / +0.879 ns
+     - +0.263 / +0.894 ns
    * - hold at the fast corner with the IR derate, ``func`` / ``shift``
-     - +0.028 / +0.028 ns
+     - +0.062 / +0.062 ns
    * - ``clk`` insertion delay / register skew, slow corner
-     - 2.795 / 0.570 ns
+     - 2.763 / 0.422 ns
    * - DRC
      - clean (the kit's 947 bond-pad markers not counted)
 
-Every figure comes from the release 1.3 run (``runs/closure.rst``, "Release
-1.3: the release run"): signoff's ``power``, ``ir``, ``slack`` and ``drc``,
+Every figure comes from the release 1.4 run (``runs/closure.rst``, "Release
+1.4: the release run"): signoff's ``power``, ``ir``, ``slack`` and ``drc``,
 and the own reports ``make report_ir``, ``make sta_ir`` and ``make
 report_clocks``. That run ends SIGNOFF OPEN on the bond-pad row of
 ``routing`` only. With the IR derate every mode
 keeps positive slack; the tightest path is ``hist3``'s read data into the
 BIST compare at the slow corner. In shift mode the worst paths at the slow
-corner are the TDM outputs with 10 pF (+1.059 ns), which the tester strobes
+corner are the TDM outputs with 10 pF (+1.061 ns), which the tester strobes
 10 ns before the next 40 ns edge.
 
 Noise measures around the AFE
@@ -340,7 +340,7 @@ Noise measures around the AFE
 * The analog pads face their AFE pins, so each analog wire runs straight
   across the 40 um gap between pad and macro.
 * Clock buffers are no denser next to the keep-out than elsewhere. In the
-  release 1.3 run the tree has 2,269 buffers, 872 per mm2 over the L and 556
+  release 1.4 run the tree has 2,300 buffers, 884 per mm2 over the L and 496
   per mm2 within 100 um of the keep-out, none on it (``make report_clocks``
   fails above twice the average).
 * ``mclk`` is the only clock that enters the AFE, and it is held low in test

@@ -14,6 +14,20 @@ Verdict: **pass**. Every mode keeps positive slack with the derate: setup at
 the slow corner +0.250 ns (``func``) and +0.957 ns (``shift``), hold at the
 fast corner +0.045 ns in both modes.
 
+Release 1.4
+-----------
+
+On the release 1.4 database (release run, fresh clone at ``756360e``,
+``runs/closure.rst``, "Release 1.4: the release run") the same target
+passed with the derates of that database's solve (supply drop 3.27 mV +
+3.22 mV = 6.48 mV, factors 1.0203 slow and 1.0160 fast)::
+
+    sta_ir: func slow setup WNS 0.263 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0203 (3)
+    sta_ir: func slow setup SDC alone WNS 0.422 ns TNS 0.000 ns, endpoints failing 0
+    sta_ir: func fast hold WNS 0.062 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0160 (3)
+    sta_ir: shift slow setup WNS 0.894 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0203 (3)
+    sta_ir: shift fast hold WNS 0.062 ns TNS 0.000 ns, endpoints failing 0, with late cell derates x1.0160 (3)
+
 Release 1.3
 -----------
 

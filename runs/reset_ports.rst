@@ -110,3 +110,35 @@ With these figures the toggles leave their reset at most 4.20 + 2 x 7.398 +
 that ``doc/interface.rst`` requires of the host. The path to the toggles
 carries one hold buffer (``hold15382``, 0.72 ns) that the ECO placed for the
 boundary reset's removal check against ``bclk``.
+
+Lead time after rst_n on the release 1.4 layout
+-----------------------------------------------
+
+``make lead_time`` on the final database of the release 1.4 run (fresh
+clone of ``756360e``, sign-off stage at ``fb5a133``), slow corner, sign-off's
+extraction, ``func.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - arrival
+     - bound in the interface derivation
+   * - ``rst_n`` pin to the worst SPI reset pin (``shift_out[4]``)
+     - 6.13 ns
+     - 7.4 ns
+   * - ``rst_n`` pin to the reset synchronizer (``stage1``)
+     - 4.19 ns
+     - 7.4 ns
+   * - ``stage2`` clock pin to the ``wr_toggle`` reset pin
+     - 4.01 ns, recovery 0.27 ns
+     - 7.4 ns
+   * - ``spi_sclk`` latency at the SPI flops
+     - 1.29 to 1.51 ns
+     - 0 (not counted)
+
+The toggles leave their reset at most 4.19 + 2 x 7.398 + 4.01 + 0.27 =
+23.3 ns after ``rst_n`` rises at the pin, against the 30 ns that
+``doc/interface.rst`` requires of the host. The path to the toggles now
+carries two hold buffers that the ECO placed (``hold15757``, 0.63 ns, and
+``hold15758``, 0.67 ns), 0.58 ns more than the one of release 1.3.

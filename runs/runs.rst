@@ -194,3 +194,12 @@ Runs
      - 0
      - 0 markers
      - 25.2 mW, 833,372 um2 cells, L 52.4%
+   * - ``release_1.4`` release run (``closure.rst``)
+     - ``756360e``, fresh clone, ``make all`` 7,274 s; sign-off stage at ``fb5a133`` (same design files) 4,591 s, own reports 980 s
+     - SIGNOFF OPEN: ``routing`` open on its ``tool:`` row only, 29 passed; every own report passes
+     - +0.422 (``func`` slow); slack 42 of 42; +0.263 at the IR derate
+     - 0.000
+     - +0.069 (fast); +0.062 at the IR derate
+     - 0
+     - 0 markers
+     - 25.1 mW, 834,930 um2 cells, L 52.5%

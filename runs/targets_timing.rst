@@ -2,8 +2,8 @@ Interface timing
 ================
 
 This file is written by ``flow/targets_table.py`` (``make report_targets``) from the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 4c35b15503ac) with the parasitics of its sign-off run in
-``build/signoff/dre_chip``, with the repository at commit 2c2744a. Edit the scripts, not
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 336172c66903) with the parasitics of its sign-off run in
+``build/signoff/dre_chip``, with the repository at commit fb5a133. Edit the scripts, not
 this file.
 
 Each mode is timed with its own SDC as sign-off times it: the kit Liberty of the corner, propagated
@@ -50,40 +50,40 @@ Results
      - ``shift`` setup, slow (ns)
      - ``shift`` hold, fast (ns)
    * - AFE inputs
-     - +77.162
-     - +81.477
+     - +77.268
+     - +81.446
      - not timed, ``u_afe/mclk`` at 0
      - not timed, ``u_afe/mclk`` at 0
    * - AFE outputs
-     - +76.979
-     - +81.401
+     - +76.999
+     - +81.395
      - not timed, ``u_afe/mclk`` at 0
      - not timed, ``u_afe/mclk`` at 0
    * - SPI inputs
-     - +1.260
-     - +25.196
-     - +27.377
-     - +0.143
+     - +1.127
+     - +25.313
+     - +27.143
+     - +0.237
    * - SPI output
-     - +17.681
-     - +2.469
-     - +20.446
-     - +2.947
+     - +17.685
+     - +2.481
+     - +20.563
+     - +2.917
    * - TDM outputs
-     - +6.396
-     - +36.710
-     - +1.059
-     - +22.758
+     - +6.486
+     - +36.704
+     - +1.061
+     - +22.787
    * - whole design (not judged)
-     - +0.302
-     - +0.038
-     - +1.059
-     - +0.038
+     - +0.422
+     - +0.069
+     - +1.061
+     - +0.069
    * - sign-off's ``slack``
-     - +0.302
-     - +0.038
-     - +1.058
-     - +0.038
+     - +0.422
+     - +0.069
+     - +1.061
+     - +0.069
    * - clock uncertainty
      - 0.220
      - 0.050
@@ -109,97 +109,97 @@ Worst endpoints
      - clocks
    * - ``func`` setup
      - AFE inputs
-     - +77.162
-     - ``u_core/u_afe_port/afe_enable[7]$_DFF_NN0_/Q``
-     - ``u_afe/enable[7]``
+     - +77.268
+     - ``u_core/u_afe_port/afe_enable[3]$_DFF_NN0_/Q``
+     - ``u_afe/enable[3]``
      - mod_clk to mod_clk
    * - ``func`` setup
      - AFE outputs
-     - +76.979
-     - ``u_afe/data_low[12]``
-     - ``u_core/u_afe_port/afe_word[28]$_DFF_NN0_/D``
+     - +76.999
+     - ``u_afe/data_low[11]``
+     - ``u_core/u_afe_port/afe_word[27]$_DFF_NN0_/D``
      - mod_clk to mod_clk
    * - ``func`` setup
      - SPI inputs
-     - +1.260
+     - +1.127
      - ``spi_mosi``
      - ``u_core/u_spi/rd_hold_addr[0]$_SDFFE_PN0P_/D``
      - spi_sclk to spi_sclk
    * - ``func`` setup
      - SPI output
-     - +17.681
+     - +17.685
      - ``u_core/u_spi/ignore$_DFFE_PN1N_/Q``
      - ``spi_miso``
      - spi_sclk to spi_sclk
    * - ``func`` setup
      - TDM outputs
-     - +6.396
-     - ``u_core/u_tdm/tdm_ovl[1]$_DFFE_NN0P_/Q``
-     - ``tdm_ovl[1]``
+     - +6.486
+     - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
+     - ``tdm_data``
      - bclk to tdm_bclk
    * - ``func`` hold
      - AFE inputs
-     - +81.477
-     - ``u_core/u_afe_port/afe_enable[0]$_DFF_NN0_/Q``
-     - ``u_afe/enable[0]``
+     - +81.446
+     - ``u_core/u_afe_port/afe_enable[5]$_DFF_NN0_/Q``
+     - ``u_afe/enable[5]``
      - mod_clk to mod_clk
    * - ``func`` hold
      - AFE outputs
-     - +81.401
+     - +81.395
      - ``u_afe/data_high[6]``
      - ``u_core/u_afe_port/afe_word[6]$_DFF_NN0_/D``
      - mod_clk to mod_clk
    * - ``func`` hold
      - SPI inputs
-     - +25.196
+     - +25.313
      - ``spi_cs_n``
-     - ``u_core/u_spi/bit_count[0]$_DFF_PN0_/RESET_B``
+     - ``u_core/u_spi/shift_in[13]$_DFF_PN0_/RESET_B``
      - spi_sclk to spi_sclk
    * - ``func`` hold
      - SPI output
-     - +2.469
+     - +2.481
      - ``u_core/u_spi/miso_q$_DFF_PN0_/Q``
      - ``spi_miso``
      - spi_sclk to spi_sclk
    * - ``func`` hold
      - TDM outputs
-     - +36.710
+     - +36.704
      - ``u_core/u_tdm/tdm_ovl[0]$_DFFE_NN0P_/Q``
      - ``tdm_ovl[0]``
      - bclk to tdm_bclk
    * - ``shift`` setup
      - SPI inputs
-     - +27.377
+     - +27.143
      - ``spi_mosi``
      - ``u_core/u_spi/rd_hold_addr[0]$_SDFFE_PN0P_/D``
      - clk to clk
    * - ``shift`` setup
      - SPI output
-     - +20.446
+     - +20.563
      - ``u_core/u_spi/ignore$_DFFE_PN1N_/Q``
      - ``spi_miso``
      - clk to clk
    * - ``shift`` setup
      - TDM outputs
-     - +1.059
-     - ``u_core/u_tdm/tdm_ovl[1]$_DFFE_NN0P_/Q``
-     - ``tdm_ovl[1]``
+     - +1.061
+     - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
+     - ``tdm_data``
      - clk to clk
    * - ``shift`` hold
      - SPI inputs
-     - +0.143
+     - +0.237
      - ``spi_mosi``
      - ``u_core/u_spi/shift_in[0]$_DFF_PN0_/D``
      - clk to clk
    * - ``shift`` hold
      - SPI output
-     - +2.947
+     - +2.917
      - ``u_core/u_spi/miso_q$_DFF_PN0_/Q``
      - ``spi_miso``
      - clk to clk
    * - ``shift`` hold
      - TDM outputs
-     - +22.758
+     - +22.787
      - ``u_core/u_tdm/tdm_ovl[0]$_DFFE_NN0P_/Q``
      - ``tdm_ovl[0]``
      - clk to clk

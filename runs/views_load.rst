@@ -154,6 +154,18 @@ and 2.612 ns):
    model_corners  Python    FAIL  spi_sclk->spi_miso rising_edge cell_fall slow 4.524 typ 2.565 fast 4.524 ns out of order; ...
    check_views: planted faults PASS, each reported
 
+Release 1.4
+-----------
+
+``make check_views`` ran as an own report of the release 1.4 sign-off stage
+(fresh clone of ``756360e``, ``runs/closure.rst``, "Release 1.4: the release
+run") and ended ``check_views: PASS, 14 of 14 loads clean``: the LEF with 43
+signal pins, the three timing models with 57 pins and 17 arc sets each, the
+six corner and mode sessions (setup +0.422 / +2.547 / +3.321 ns in ``func``
+at slow / typical / fast, hold down to +0.069 ns), Netgen with 146 cell
+definitions, the GDS with 326 cells, 64 pads and the corner order of the
+models. ``make check_views_fault`` was not rerun on these views.
+
 Not checked
 -----------
 

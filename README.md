@@ -23,92 +23,87 @@ are in `runs/`; the release runs are in `runs/closure.rst`.
 
 ## Targets
 
-Release 1.3 gives **SIGNOFF OPEN** on the pending bond-pad row of `routing`
+Release 1.4 gives **SIGNOFF OPEN** on the pending bond-pad row of `routing`
 only, whose reason starts with `tool:`; the other 29 checks pass, so the
 design is not signed off by the letter of the command (only SIGNOFF PASS
 is), and that one row stands open for the reason given under "Open items".
 
-Release 1.3 is commit `cac6907`. Its database was built by a fresh clone of
-`f3b5d64` (design files of `fb9ff00`, the ECO's antenna loop of `a3fdc97`),
-which ran `make all` (flow, ECO, GDS, views) in 8,019 s, then `signoff run
---record` for `runs/signoff.csv` (`2c2744a`), then the sign-off stage of
-`make signoff` (4,146 s) and its own reports (782 s). That stage passed 28
-checks and found `antenna` clean, and failed only because the pending
-antenna row had nothing left under it. The row was removed in `cac6907`,
-and the whole sign-off run was repeated on the same database at that commit
-(`runs/closure.rst`, "Release 1.3: the release run"). Every own report
+Release 1.4 is commit `fb5a133`. Its database was built by a fresh clone of
+`756360e` (the coefficient fetch mend), which ran `make all` (flow, ECO,
+GDS, views) in 7,274 s, then `signoff run --record` for `runs/signoff.csv`
+(`fb5a133`, 316 s). The clone was fast-forwarded to `fb5a133`, whose design
+files are those of `756360e`, and ran the sign-off stage of `make signoff`
+(4,591 s) and its own reports (980 s), with `make bist_final` beside them
+(`runs/closure.rst`, "Release 1.4: the release run"). Every own report
 passed (`report_ir`, `sta_ir`, `report_clocks_final`, `scan_sim_final`,
 `ir_report`, `unit_power`, `check_views` 14 of 14, `report_targets`,
 `gating_compare`, the clock power and the fault targets), and so did `make
 bist_final`. Every figure below comes from that run unless the row says
-otherwise. RTL freeze was declared at `b8136d0`; releases 1.2 and 1.3
+otherwise. RTL freeze was declared at `b8136d0`; releases 1.2, 1.3 and 1.4
 change the RTL after it with the reasons and reviews in
-`doc/design_review.rst` ("Fourth round", "Fifth round"). The outline is
-fixed: die 2,640 um square, core 360 to 2,280 um, AFE at (1,280, 360) to
-(2,280, 1,360). Setup is taken at the slow corner and hold at the fast one
-unless stated.
+`doc/design_review.rst` ("Fourth round", "Fifth round", "Sixth round"). The
+outline is fixed: die 2,640 um square, core 360 to 2,280 um, AFE at (1,280,
+360) to (2,280, 1,360). Setup is taken at the slow corner and hold at the
+fast one unless stated.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power, power-virus workload | at most 36.0 mW at the typical corner (the project's goal, aim 30 mW) | 25.19 mW (release 1.2: 25.52, release 1.1: 51.82 mW); clock 10.02 mW in sign-off's split | signoff `power`; `make unit_power` gives 25.475 / 20.619 / 31.810 mW at typical / slow / fast |
+| power, power-virus workload | at most 36.0 mW at the typical corner (the project's goal, aim 30 mW) | 25.09 mW (release 1.3: 25.19, release 1.1: 51.82 mW); clock 9.87 mW in sign-off's split | signoff `power`; `make unit_power` gives 25.372 / 20.537 / 31.682 mW at typical / slow / fast |
 | frame throughput | at most 1,408 clk cycles a frame | 1,408 | signoff `bench`, `test=workload` |
-| cells | about 31,000 (ceiling 62,000) | 31,514 logic cells (34,605 synthesized, buffers and ties included); 7,787 registers | signoff `size` |
+| cells | about 31,000 (ceiling 62,000) | 31,609 logic cells (34,708 synthesized, buffers and ties included); 7,788 registers | signoff `size` |
 | die area | at most 6,969,600 um2 (fixed at freeze) | 6,969,600 um2 | signoff figures |
-| utilization of the L | 53% | 52.4% on the final database (833,372 um2 of cells and 530,842 um2 of SRAMs in 2,600,998 um2); 49.4% at placement | `make util_l` (run beside the sign-off stage) |
-| setup, slow corner (WNS) | not negative | `func` +0.302 ns (`hist3` read data into the BIST compare); `shift` +1.059 ns (`tdm_ovl[1]` with 10 pF); signoff `slack` 42 of 42 | signoff `slack` |
-| setup, typical and fast | not negative | `func` +2.628 / +3.374 ns, `shift` +4.408 / +6.149 ns | signoff `slack` |
-| hold, slow / typical / fast | not negative | `func` +0.101 / +0.061 / +0.038 ns, `shift` the same (FIR word register into the `look2` data input at fast) | signoff `slack` |
-| timing at the power-virus IR drop | not negative | pass: `func` setup +0.129 ns (late cell derate x1.0217), hold +0.028 ns (x1.0171); `shift` setup +0.879 ns, hold +0.028 ns (release 1.2: +0.250 / +0.045 ns) | `make sta_ir` |
+| utilization of the L | 53% | 52.5% on the final database (834,925 um2 of cells and 530,842 um2 of SRAMs in 2,600,998 um2); 49.4% at placement | `make util_l` (run beside the sign-off stage) |
+| setup, slow corner (WNS) | not negative | `func` +0.422 ns (`hist3` read data into the BIST compare); `shift` +1.061 ns (`tdm_data` with 10 pF); signoff `slack` 42 of 42 | signoff `slack` |
+| setup, typical and fast | not negative | `func` +2.547 / +3.321 ns, `shift` +4.402 / +6.135 ns | signoff `slack` |
+| hold, slow / typical / fast | not negative | `func` +0.214 / +0.135 / +0.069 ns, `shift` the same (BIST engine element register into `hist2`'s BIST data input at typical and fast) | signoff `slack` |
+| timing at the power-virus IR drop | not negative | pass: `func` setup +0.263 ns (late cell derate x1.0203), hold +0.062 ns (x1.0160); `shift` setup +0.894 ns, hold +0.062 ns (release 1.3: +0.129 / +0.028 ns) | `make sta_ir` |
 | slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 limit items pass at every corner | signoff `electrical` |
-| clocks | skew, latency, clock-pin slew 150 ps | 19 of 19; own report at the slow corner: `clk` skew 0.570 ns (limit 0.6, aim 0.5; release 1.2: 0.347) and insertion 2.795 ns, 11 to 17 stages, SRAM clock pins 0.137 to 0.391 ns early (limit 0.5), 2,269 clock buffers, none on the keep-out | signoff `clocks`; `make report_clocks_final` |
-| static IR drop | 2% at 1.25x, 1.5% at clock cells | signoff `ir` 2 of 2; VDD 0.232% (2.78 mV) at 1x and 0.290% at 1.25x, VSS 0.228% (2.74 mV) and 0.286%, both at the south end of the west arm; clock cells (2,377) 0.290% and 0.286%; the planted clock-cell drop fails as it must | signoff `ir`; `make report_ir` |
-| antenna | no violation | pass (the first release 1.3 run failed on one clock net at ratio 204.73 against 200) | signoff `antenna` |
+| clocks | skew, latency, clock-pin slew 150 ps | 19 of 19; own report at the slow corner: `clk` skew 0.422 ns (limit 0.6, aim 0.5; release 1.3: 0.570) and insertion 2.763 ns, 11 to 17 stages, SRAM clock pins 0.206 to 0.427 ns early (limit 0.5), 2,300 clock buffers, none on the keep-out | signoff `clocks`; `make report_clocks_final` |
+| static IR drop | 2% at 1.25x, 1.5% at clock cells | signoff `ir` 2 of 2; VDD 0.218% (2.61 mV) at 1x and 0.272% at 1.25x, VSS 0.214% (2.57 mV) and 0.268%, both at the south end of the west arm; clock cells (2,408) 0.272% and 0.268%; the planted clock-cell drop fails as it must | signoff `ir`; `make report_ir` |
+| antenna | no violation | pass | signoff `antenna` |
 | LVS | clean | 28 of 28 | signoff `lvs` |
-| DRC with density, seal ring and fill | clean | pass: 0 markers outside the black boxes, density included (3,906 s; the kit's 947 bond-pad markers not counted) | signoff `drc` |
-| routing | Metal2 to Metal5, clean | 5 of 6: the 43 bond-pad ports on TopMetal2 (the `tool:` row); 0 router violations; 2.549 m of wire | signoff `routing` |
+| DRC with density, seal ring and fill | clean | pass: 0 markers outside the black boxes, density included (4,576 s; the kit's 947 bond-pad markers not counted) | signoff `drc` |
+| routing | Metal2 to Metal5, clean | 5 of 6: the 43 bond-pad ports on TopMetal2 (the `tool:` row); 0 router violations; 2.578 m of wire | signoff `routing` |
 | crossings, structure, equivalence | listed schemes; no loop or undriven net; netlist equals RTL | 10 of 10; 6 of 6; `equiv` 6 of 6, `rtl` 6 of 6 | signoff |
-| scan | four equal chains | chains of 1,944, 1,943, 1,943 and 1,943 flops (`check_floorplan`); shift simulation passes on the final database (1,960 bits each) | `make check_floorplan`, `make scan_sim_final` |
+| scan | four equal chains | chains of 1,944, 1,944, 1,943 and 1,943 flops; shift simulation passes on the final database (1,960 bits each) | `make check_floorplan`, `make scan_sim_final` |
 | memory BIST on the final netlist | nine SRAMs pass, a planted cell is reported | pass: nine SRAMs pass on `6_final.v`, `look2` word 77 bit 40 stuck at 0 is reported | `make bist_final` (run beside the sign-off stage) |
-| bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 98.97% lines, 95.55% branches; 26 of 30 and 17 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
-| four-state reset check | no control output unknown after reset | pass (75,836 cycles, commit `fb9ff00`) | `make -f tb/tb.mk xcheck` |
+| bench, gatesim, coverage, mutants | every run passes; 90% lines and branches; 85% of 30, 70% of 20 control | 16 of 16; 24 of 24; 98.84% lines, 95.40% branches; 26 of 30 and 18 of 20 | signoff `bench`, `gatesim`, `coverage`, `mutants` |
+| four-state reset check | no control output unknown after reset | pass (75,836 cycles, commit `756360e`) | `make -f tb/tb.mk xcheck` |
 | reset at the ports | no phase of `mclk` or `tdm_bclk` cut short; AFE controls and TDM outputs meet setup at every rising edge; `spi_miso` 0 in reset | pass on every bench run, 15 port resets in `test=reset_pin` (fails on the release 1.2 RTL) | `make bench`, `runs/reset_ports.rst` |
-| gated registers | the same values as without the gates | pass: 12 of 12 bench runs equal to release 1.1's RTL with the reset mend, BIST mismatch registers aside; the planted fault fails | `make gating_compare`, `make gating_fault` |
+| COEF_DATA fetch | the word ready within 1 us of a `COEF_ADDR` change; 400 ns and 1.25 us host gaps | pass: 7,040 trials at those gaps, 0 misses, at most 135 cycles after the change (fails on the release 1.3 RTL with 525 misses) | `make coef_timing`, `make coef_timing_fault`, `runs/coef_timing.rst` |
+| gated registers | the same values as without the gates | pass: 12 of 12 bench runs equal to release 1.1's RTL with the reset and fetch mends, BIST mismatch registers aside; the planted fault fails | `make gating_compare`, `make gating_fault` |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit `cac6907` (`runs/closure.rst`, "Release 1.3: the
-release run", with a table of release 1.2 against release 1.3). It changes the RTL after freeze
-for the chip reset at the ports, with the reason and the review in
-`doc/design_review.rst` ("Fifth round"):
+Release 1.4 is commit `fb5a133` (`runs/closure.rst`, "Release 1.4: the
+release run", with a table of release 1.3 against release 1.4). It changes
+the RTL after freeze for the coefficient fetch, with the reason and the
+review in `doc/design_review.rst` ("Sixth round"):
 
-- The `mclk` and `tdm_bclk` dividers keep a phase count of their own and take
-  no reset. When `rst_n` falls they finish the low phase under way and rest
-  high, so no phase is cut short; the AFE controls and the TDM serializer
-  take a boundary reset only once both clocks rest, and a short `rst_n` pulse
-  lengthens the reset rather than leaving the dividers out of step with the
-  frame (`doc/plan.rst`, "Start-up and resets").
-- `spi_cs_n` high holds the SPI transfer reset while `rst_n` is low too, and
-  `spi_miso` is 0 while `rst_n` is low and through the rest of an ignored
-  transfer. The interface gives the least time from `rst_n` rising (30 ns) or
-  falling (130 ns) to the first `spi_sclk` edge (`doc/interface.rst`), and the
-  two SPI crossings of scheme `other` give reasons true of the RTL.
-- The bench checks the phase lengths of `mclk` and `tdm_bclk` and the setup
-  of the AFE controls and the TDM outputs at every rising edge, in and out of
-  reset, and `spi_miso` with `spi_cs_n` high or `rst_n` low, in every run; the
-  `reset_pin` run goes on with 15 port resets, three cut reads and a read
-  after a transfer cut in reset (`runs/reset_ports.rst`). These cases fail on
-  the release 1.2 RTL and pass on release 1.3's.
-- `make gating_compare` takes release 1.1's RTL with the same reset mend
-  (`tests/gating/reset_mend.patch`) as its reference.
-- The interface's COEF_DATA fetch figure was wrong: a fetch still waiting
-  when `COEF_ADDR` changes takes its cycle first, so a word can take 262
-  cycles (1.94 us); the `spi_cs_n` high times before a `COEF_DATA` read are
-  now 1.25 us after a `COEF_ADDR` write and 2.2 us after a `COEF_DATA`
-  write. `make coef_timing` sweeps them over every phase of a running frame.
+- A `COEF_DATA` fetch request waits until `dre_fir` grants it a `coef`
+  cycle (`coef_rd_grant`). When `COEF_ADDR` changes before the grant,
+  `dre_regs` withdraws the request, and it discards the word of a fetch
+  granted before the change. The fetch of the new address then takes the
+  next free cycle, so the word is ready at most 135 `clk` cycles (1 us)
+  after `COEF_ADDR` is written or incremented.
+- `doc/interface.rst` gives that bound again, with `spi_cs_n` high for at
+  least 400 ns after a `COEF_ADDR` write and 1.25 us after a `COEF_DATA`
+  write before the transfer that reads `COEF_DATA`.
+- `make coef_timing` sweeps those gaps over every phase of a running frame
+  in five cases, among them a `COEF_ADDR` write 50 ns after a `COEF_DATA`
+  write: 7,040 trials, no miss on the release 1.4 RTL, 525 reads of the `ID`
+  value on the release 1.3 RTL (`runs/coef_timing.rst`).
+- `make gating_compare` takes release 1.1's RTL with the reset mend and the
+  same fetch mend (`tests/gating/fetch_mend.patch`) as its reference.
 
-No ECO or metal change of release 1.2 is tied to its layout: the ECO stage's
-steps are scripts that act on whatever database the flow gives, so release
-1.3 is a new run of the same flow and nothing was set aside.
+Release 1.3 (commit `cac6907`) mended the chip reset at the ports: dividers
+that finish their low phase and rest high, a boundary reset for the AFE
+controls and the TDM serializer, and `spi_miso` held at 0 in reset
+(`doc/design_review.rst`, "Fifth round"; `runs/reset_ports.rst`).
+
+No ECO or metal change of an earlier release is tied to its layout: the ECO
+stage's steps are scripts that act on whatever database the flow gives, so
+release 1.4 is a new run of the same flow and nothing was set aside.
 
 Hand-off views, all written by `make views` into `build/handoff` and loaded
 once in their tools by `make check_views` (`runs/views_load.rst`):
@@ -129,42 +124,39 @@ Open items:
 - `routing` `top_layer` (pending, `tool:`): signoff counts the 43 bond-pad
   openings on TopMetal2 as signal nets above Metal5. No signal wire or guide
   runs above Metal5 (`check_floorplan` item `routing_above_metal5` stands in).
-  Tried again in both release 1.3 runs with signoff 1.6d: the same 43 ports.
-- The tightest margins are hold: +0.038 ns at the fast corner (a FIR word
-  register into the `look2` data input), and setup +0.302 ns at the slow
-  corner (+0.129 ns with the IR derate), 0.11 ns less than release 1.2.
-  `clk` skew is 0.570 ns against the specification's 0.6 ns.
-- In the ECO's first session the route after the diodes left the reset tree
-  1.15 ns late at 849 recovery endpoints (with the IR factor); the last
-  session's repair recovered it. The reset tree also carries a hold buffer
-  that the ECO placed for the boundary reset's removal check.
-- The ECO's antenna loop reroutes after each repair, so the last session's
-  setup moves with it: +0.046 ns at its IR factor in the release run, where
-  the first run's session ended at -0.041 ns.
-- Mutants: 26 of 30 caught, exactly the bar, and 17 of 20 control. The
-  survivors are those of release 1.2 under new numbers (14, 15, 21 and 29;
-  control 99, 107 and 110, the last being the locked bench's BIST restart
-  gap).
+  Tried again on the release 1.4 database with signoff 1.6d (the record run
+  and the sign-off stage): the same 43 ports.
+- The tightest margins are hold: +0.069 ns at the fast corner (a BIST
+  engine register into `hist2`'s BIST data input; +0.062 ns with the IR
+  derate), and setup +0.422 ns at the slow corner (+0.263 ns with the IR
+  derate). `clk` skew is 0.422 ns against the specification's 0.6 ns.
+- The reset-to-SPI lead time is 23.3 ns against the 30 ns that the
+  interface asks of the host (22.7 ns in release 1.3): the path from the
+  reset synchronizer to the SPI request toggles now carries two hold
+  buffers of the ECO (`hold15757`, `hold15758`, 1.30 ns together)
+  (`runs/reset_ports.rst`).
+- In the ECO's first session the route after the diodes left setup at
+  -0.092 ns with the IR factor (release 1.3: -1.146 ns); the last session's
+  repair ended at +0.171 ns.
+- Mutants: 26 of 30 caught, exactly the bar, and 18 of 20 control. The
+  survivors are those of release 1.3 (14, 15, 21 and 29). The control draw
+  changed with the RTL, and its survivors 100 and 109 have their reasons in
+  `doc/design_review.rst` (mutant survivors, release 1.4).
 - RP-03: while `mclk` rests high in reset the modulators keep their last
   controls and take `reset` at the first rising edge after the release
   (stated in `doc/plan.rst`, not changed).
 - The `COEF_DATA` fetch rule of `doc/interface.rst` runs as
-  `make coef_timing` (`runs/coef_timing.rst`): 5,632 trials over every phase
-  of a running frame at 20 MHz, no miss with the documented gaps, and misses in
-  every case with the shortened gaps of `make coef_timing_fault`. A word took
-  up to 262 cycles after its address changed, four more than the document
-  then gave (the SRAM read pipeline), so the `COEF_ADDR` gap went from 1.2 to
-  1.25 us. The sweep never reaches the 262-cycle case after a `COEF_ADDR`
-  write, and the bench's locked `readback` step keeps `spi_cs_n` high for
-  only 525 ns after its `COEF_ADDR` write (it passes since no fetch waits
-  there).
+  `make coef_timing` (`runs/coef_timing.rst`) at 20 MHz on the RTL only.
+  Its `burst` case never finds a fetch waiting when `COEF_ADDR` is written,
+  so it shows the rule after a burst read but not the mend there. The
+  400 ns gap has 170 ns to spare and the 1.25 us gap 72 ns.
 - Scan capture never sees a gate's enable, since every gate is open in test
   mode (review finding CG-06).
 - The timing model has no usable TDM arcs (`doc/integration.rst`).
 
-`runs/signoff.csv` holds the figures of the release 1.3 database (power
-25.192 mW, setup slack +0.302 ns, hold slack +0.038 ns, cell area 833,372
-um2, 2.549 m of wire), written by `signoff run --only
+`runs/signoff.csv` holds the figures of the release 1.4 database (power
+25.090 mW, setup slack +0.422 ns, hold slack +0.069 ns, cell area 834,930
+um2, 2.578 m of wire), written by `signoff run --only
 bench,placement,slack,power,routing,exceptions,size --record` on the release
 clone after `make all`, before its sign-off stage.
 
@@ -173,6 +165,9 @@ estimates, as `runs/ir_report.rst` and `doc/integration.rst` say.
 
 ### Earlier releases
 
+Release 1.3 was commit `cac6907` (database of `f3b5d64`, design files of
+`fb9ff00`): SIGNOFF OPEN on the `tool:` row only, every own report passing,
+25.19 mW, setup +0.302 ns, hold +0.038 ns.
 Release 1.3's first run, at `fd26e98` (design files of `fb9ff00`), ended
 SIGNOFF FAIL on one antenna net (ratio 204.73 against 200) that the ECO's
 last route made and only reported; `a3fdc97` fixed the ECO before the
