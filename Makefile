@@ -25,9 +25,10 @@ include flow/check_views.mk
 include tests/bist/bist.mk
 include tests/gating/gating.mk
 include tests/coef/coef.mk
+include tests/sat_mark/sat_mark.mk
 
 # TESTS
-test: model-test function xcheck coef_timing coef_timing_fault
+test: model-test function xcheck coef_timing coef_timing_fault sat_mark_mutant sat_mark_mutant_fault
 
 model-test:
 	cd model && $(PYTHON) -m unittest -q test_dre_model

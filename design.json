@@ -63,7 +63,8 @@
       "+test=quiet_lms",
       "+test=step_neg",
       "+test=lms_20k",
-      "+test=settings"
+      "+test=settings",
+      "+test=sat_one_path"
     ]
   },
   "spec": "doc/plan.rst",

@@ -709,3 +709,26 @@ control draw changed with the RTL, and two of it survive:
        one holds the read pipeline for up to four cycles (CF-03), so the
        new word can come a few cycles after the 135 of the rule, still
        more than ten cycles before a read 400 ns later loads it.
+
+Saturation mark
+~~~~~~~~~~~~~~~
+
+A mutant that opens the saturation window of ``dre_lookahead`` only when both
+gain paths saturate in the FIR rounding (``sat_mark[c] = fir_sat[c] &
+fir_sat[c + 4]`` in place of ``|``) passed all twelve bench runs. In each of
+them a path saturates only after its CIC words have crossed ``CLIP_LEVEL``,
+and the window of that CIC mark covers the missing saturation window; the
+model with the same change gives the same expected words in all twelve.
+
+Bench ``test=sat_one_path`` shows it. It sets ``CLIP_LEVEL`` to 0xFFFFFF,
+above the largest CIC magnitude (0x800000), so no CIC mark is made, and holds
+code -8 for ten frames on the high path of channel 0, the low path of channel
+1 and, 70 frames later, the high path of channel 3, with both paths of
+channel 2 as the control. The case requires no clipped CIC word and at least
+eight frames in which one path of a channel saturates alone
+(``one_path_sat_frames``, 11 in the run). It passes on the RTL and fails on
+the mutant from model frame 105 on, in slots 0 and 1 (``expected 0107a970,
+got 0107b580`` first); the other twelve runs still pass on the mutant. ``make
+sat_mark_mutant`` builds the mutated copy under ``build/tb/sat_mark`` and
+requires both results, and ``make sat_mark_mutant_fault`` expects it to report
+the mutant as a survivor of ``test=clip_tones``.

@@ -219,7 +219,7 @@ class Run:
         self.bist_start = None
         self.stats = {'frames': 0, 'nonzero_frames': 0, 'ovl_frames': 0,
                       'blend_frames': 0, 'full_blend_frames': 0, 'lms_frames': 0,
-                      'high_clip_words': 0, 'crossfades': 0, 'crossfade_gap': 0}
+                      'high_clip_words': 0, 'one_path_sat_frames': 0, 'crossfades': 0, 'crossfade_gap': 0}
         self.crossfade_frames = []
         self.blend_last = [0] * 4
         self.blend_rising = [False] * 4
@@ -686,6 +686,8 @@ class Run:
         self.stats['frames'] += 1
         self.stats['nonzero_frames'] += any(slots)
         self.stats['ovl_frames'] += ovl != 0
+        saturated = self.model.fir_saturated
+        self.stats['one_path_sat_frames'] += any(saturated[c] != saturated[4 + c] for c in range(4))
         blend = getattr(self.model, 'blend', None)
         if blend is not None:
             self.stats['blend_frames'] += any(0 < a < 32768 for a in blend)

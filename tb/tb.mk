@@ -1,6 +1,6 @@
 PYTHON ?= python3
 TB_BUILD ?= build/tb
-TB_TESTS ?= workload reset_pin reset_soft coef_burst bist clip_tones crossfade_12k burst_l39 quiet_lms step_neg lms_20k settings
+TB_TESTS ?= workload reset_pin reset_soft coef_burst bist clip_tones crossfade_12k burst_l39 quiet_lms step_neg lms_20k settings sat_one_path
 TB_VIRUS ?= workload
 TB_PERIOD_NS ?= 7.398
 TB_THREADS ?= 4

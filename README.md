@@ -192,12 +192,13 @@ module (`$PYTHON_EXE`), Netgen, and Python 3.11 (standard library only).
 
 | command | what it does |
 |---|---|
-| `make test` | model self-tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset simulation and the COEF_DATA fetch sweep with its fault run (the CI test command) |
+| `make test` | model self-tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the COEF_DATA fetch sweep with its fault run and the saturation mark mutant run with its fault run (the CI test command) |
 | `make vectors` | regenerates the bench's expected data and the workload marks from the model |
-| `make bench` | runs the twelve bench runs in Verilator outside signoff |
+| `make bench` | runs the thirteen bench runs in Verilator outside signoff |
 | `make workload_faults` | runs the power-virus workload and three weakened copies, and expects each copy to fail the bench |
 | `make mutant_proof`, `make mutant_proof_fault` | proves that the crossfade channel mutant (27 in release 1.1, 29 on the gated RTL) cannot reach a pin, and sees the proof fail on a planted change |
 | `make -f tb/tb.mk xcheck` | four-state reset simulation in Icarus |
+| `make sat_mark_mutant`, `make sat_mark_mutant_fault` | runs `test=sat_one_path` on the RTL and on a copy whose saturation mark needs both gain paths, and expects a pass and a data word mismatch; the fault target expects that copy to survive `test=clip_tones` |
 | `make coef_timing`, `make coef_timing_fault` | the host gaps before a `COEF_DATA` read, swept over every phase of a running frame at 20 MHz; the fault target shortens the gaps and expects misses in every case (`runs/coef_timing.rst`) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, results under `build/orfs` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets (L utilization, keep-out, SRAM halo, pin sides, SRAM supplies, routing layers, chains) |
