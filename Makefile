@@ -15,6 +15,7 @@ include tb/mutant_proof.mk
 include tb/workload.mk
 include flow/flow.mk
 include flow/gds.mk
+include flow/layout_checks.mk
 include flow/signoff.mk
 include flow/ir.mk
 include flow/targets.mk
@@ -43,6 +44,7 @@ ci-flow: place
 	$(MAKE) early
 	$(MAKE) scan_sim
 	$(MAKE) scan_sim_fault
+	$(MAKE) layout_faults
 
 # SIGN-OFF
 early:

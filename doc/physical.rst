@@ -392,8 +392,10 @@ west and north sides. ``flow/pdn.tcl`` builds the grid with pdngen, and
 ``flow/pdn_post.tcl`` finishes it.
 
 * A core ring on TopMetal1 (vertical) and TopMetal2 (horizontal) lies in the
-  40 um gap between pads and core, 14 um wide a net with 4 um between,
-  VDD outside.
+  40 um gap between pads and core, 14 um wide a net, 3 um from the core and
+  with 5 um between the nets, VDD outside. The kit's recommended rule TM2.bR
+  asks 5 um beside a TopMetal2 line wider than 5 um over a run of more than
+  50 um, so 5 um is the least gap between the two 14 um rings.
 * The ring is open around the AFE. It ends at x = 1,240 on the south side and
   at y = 1,400 on the east side, where the strips meet the core edges, so no
   core supply metal runs between ``dre_afe`` and its pads and no digital
@@ -867,6 +869,9 @@ wires off its net, and ``check_antennas`` then reads that net clean since it
 has no wire (the second release 1.2 run lost one net so). A net still without
 wires at the end stops the stage.
 
+Each session ends by giving a diode to every block pin or block-driven gate
+that has lost its own (next section), ahead of the detailed placement.
+
 #. Slow corner, functional SDC: slew and capacitance, setup, hold.
 #. Fast corner, ``shift.sdc``: slew and capacitance, hold. Nets driven by
    input pads are held dont-touch, since buffers cannot go there.
@@ -877,6 +882,33 @@ Every session repairs slew, capacitance and fanout ahead of its timing repair,
 so that the reroutes of one session are repaired in the next and the last one
 leaves no electrical miss. The flow finishes the result to ``6_final`` and
 streams it. Figures are in ``runs/closure.rst``.
+
+Antenna diodes at block pins
+----------------------------
+
+``check_antennas`` sees a block's pin only as the LEF's gate and diffusion
+area. The gates inside an SRAM and the wire that leads to them count on the
+GDS, and so does the rule that a driver or diode protects a gate only from
+the metal level that joins it. An SRAM's own wire takes up to 41% of the
+ratio limit of 200, and ``repair_antennas`` left SRAM address nets up to
+248 on the finished GDS. We therefore place an ``sg13g2_antennanp`` diode
+(2.0 um2 of diffusion) beside every block pin, whatever route the net takes:
+
+* every signal input of an SRAM, of ``dre_afe`` and of an IO cell whose net
+  reaches a standard cell (``flow/tapcell_diodes.tcl``, in the nearest free
+  sites after the rows are cut and before any other cell, fixed);
+* every standard-cell input that such a block drives
+  (``flow/post_global_place.tcl``, at the gate after global placement, for
+  the detailed placement to legalize);
+* any of these that a buffer of timing repair has moved to a new net (the
+  ``diodes`` step that ends each ECO session).
+
+A pin counts as served when a diode on its net lies within 20 um of it, or
+within 20 um of the nearest row site for the pads and ``dre_afe``, whose pins
+face the keep-out strips and the pad gap. ``make antenna_strict`` judges the
+finished GDS with the kit's antenna deck changed to count a diode only from
+the level that joins it, and ``make drc_recommended`` runs the kit's whole
+deck with its recommended rules (``runs/antenna_strict.rst``).
 
 Flow set-up
 -----------

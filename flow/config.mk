@@ -58,6 +58,10 @@ export REMOVE_ABC_BUFFERS = 1
 # is built crashes on this kit.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
+# Antenna diodes beside the block pins take their rows before any other cell
+# (flow/macro_diodes.tcl).
+export POST_TAPCELL_TCL = $(FLOW_DIR)/tapcell_diodes.tcl
+
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
@@ -66,9 +70,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Scan chains are stitched by location once the cells have a place, and the
-# detailed placement of the flow legalizes the new output gates.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Scan chains are stitched by location once the cells have a place, and the gates that
+# blocks drive get their antenna diodes. The detailed placement of the flow legalizes
+# the new output gates and diodes.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # CLOCK TREE
 # flow/cts.tcl builds the trunk from the clk pad to the centre of the sinks, then halves

@@ -108,7 +108,7 @@ foreach clock [all_clocks] {
 # SINKS
 set sinks {}
 foreach iterm [$source_net getITerms] {
-  if {$iterm ne $pad_pin} {
+  if {$iterm ne $pad_pin && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
     lappend sinks [list $iterm {*}[location $iterm]]
   }
 }

@@ -130,6 +130,10 @@ foreach step $::env(ECO_STEPS) {
       source [file join [file dirname $::env(RUN_SCRIPT)] eco_long.tcl]
       buffer_long_nets $::env(ECO_SETUP_MARGIN) $::env(ECO_LONG_NET) $::env(ECO_LONG_BUFFER)
     }
+    diodes {
+      source [file join [file dirname $::env(RUN_SCRIPT)] macro_diodes.tcl]
+      macro_diodes "eco: diodes" {input load} PLACED
+    }
     default {
       error "eco: unknown step $step"
     }
@@ -137,6 +141,12 @@ foreach step $::env(ECO_STEPS) {
 }
 detailed_placement
 check_placement -verbose
+if {[lsearch $::env(ECO_STEPS) diodes] >= 0} {
+  set far [macro_diodes_missing "eco: diodes after placement"]
+  foreach name [lrange $far 0 9] {
+    puts "eco:   no diode within reach of $name"
+  }
+}
 global_connect
 foreach net $pad_nets {
   $net setDoNotTouch 0

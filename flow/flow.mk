@@ -156,9 +156,9 @@ eco: final
 	cp $(PROJECT_DIR)/constraints/shift.sdc $(ECO_RESULTS)/eco_shift.sdc
 	$(ECO_RUN) RUN_SCRIPT=$(FLOW_MK_DIR)/eco_layout.tcl ECO_IN=5_eco_in ECO_OUT=5_eco_slotted RUN_LOG_NAME_STEM=5_3_eco_layout run
 	$(ECO_RUN) CORNERS=slow ECO_IN=5_eco_slotted ECO_OUT=5_eco_slow ECO_SDC=5_route.sdc ECO_IR_FACTOR=$(ECO_IR_FACTOR_SLOW) \
-	  ECO_STEPS="design setup long hold" RUN_LOG_NAME_STEM=5_4_eco_slow run
+	  ECO_STEPS="design setup long hold diodes" RUN_LOG_NAME_STEM=5_4_eco_slow run
 	$(ECO_RUN) CORNERS=fast ECO_IN=5_eco_slow ECO_OUT=5_eco_fast ECO_SDC=eco_shift.sdc ECO_IR_FACTOR=$(ECO_IR_FACTOR_FAST) \
-	  ECO_STEPS="design hold" RUN_LOG_NAME_STEM=5_5_eco_fast run
+	  ECO_STEPS="design hold diodes" RUN_LOG_NAME_STEM=5_5_eco_fast run
 	$(ECO_RUN) CORNERS=slow ECO_IN=5_eco_fast ECO_OUT=5_route ECO_SDC=5_route.sdc ECO_IR_FACTOR=$(ECO_IR_FACTOR_SLOW) \
-	  ECO_STEPS="design setup long" ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) RUN_LOG_NAME_STEM=5_6_eco_setup run
+	  ECO_STEPS="design setup long diodes" ECO_SETUP_MARGIN=$(ECO_LAST_SETUP_MARGIN) RUN_LOG_NAME_STEM=5_6_eco_setup run
 	$(ECO_RUN) do-finish do-gds

@@ -63,8 +63,8 @@ foreach inst [$block getInsts] {
 
 # CORE GRID
 define_pdn_grid -name {core_grid} -voltage_domains {CORE}
-add_pdn_ring -grid {core_grid} -layers {TopMetal1 TopMetal2} -widths {14.0} -spacings {4.0} \
-  -core_offsets {4.0} -connect_to_pads
+add_pdn_ring -grid {core_grid} -layers {TopMetal1 TopMetal2} -widths {14.0} -spacings {5.0} \
+  -core_offsets {3.0} -connect_to_pads
 add_pdn_stripe -grid {core_grid} -layer {Metal1} -width {0.44} -followpins -extend_to_core_ring
 
 # Straps come as VDD and VSS pairs, evenly spaced at half the pitch. Within half an

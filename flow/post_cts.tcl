@@ -713,7 +713,12 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
     continue
   }
-  set loads [lsearch -all -inline -not -exact [$net getITerms] $pad_pin]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $pad_pin && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      lappend loads $iterm
+    }
+  }
   if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }

@@ -108,7 +108,7 @@ proc scan_stitch_chains {} {
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach iterm [$out_net($chain) getITerms] {
       set inst [$iterm getInst]
-      if {[$inst getName] eq "pad_scan_out_$chain"} {
+      if {[$inst getName] eq "pad_scan_out_$chain" || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
         continue
       }
       if {![regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]]} {

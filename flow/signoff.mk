@@ -25,7 +25,8 @@ signoff:
 # six-wide run on the fixed release 1.2 database passed every report in 650 s.
 OWN_JOBS ?= 6
 OWN_REPORTS = report_ir report_ir_fault ir_map report_clocks_final scan_sim_final ir_report ir_report_fault \
-              sta_ir unit_power unit_picture check_views report_targets gating_compare gating_fault clock_power_final
+              sta_ir unit_power unit_picture check_views report_targets gating_compare gating_fault clock_power_final \
+              antenna_strict antenna_strict_fault drc_recommended drc_recommended_fault
 
 # signoff exits 0 on OPEN and 1 on FAIL. The own reports run either way, and make stops
 # afterwards on a failed verdict.
