@@ -132,7 +132,7 @@ foreach step $::env(ECO_STEPS) {
     }
     diodes {
       source [file join [file dirname $::env(RUN_SCRIPT)] macro_diodes.tcl]
-      macro_diodes "eco: diodes" {input load} PLACED
+      macro_diodes "eco: diodes" {input load pad_load} PLACED
     }
     default {
       error "eco: unknown step $step"

@@ -26,8 +26,9 @@ proc diode_centre {iterm} {
 
 # TARGETS
 # Each target is {kind iterm}: "input" for a block's input pin, "load" for a standard
-# cell's input on a net that a block drives. Nets between blocks only (the analog
-# pads and dre_afe) carry no standard cell and get none.
+# cell's input on a net that an SRAM or dre_afe drives, "pad_load" for one on a net
+# that an IO cell drives. Nets between blocks only (the analog pads and dre_afe) carry
+# no standard cell and get none.
 proc diode_targets {block} {
   set targets {}
   foreach inst [$block getInsts] {
@@ -47,9 +48,10 @@ proc diode_targets {block} {
           }
         }
       } elseif {[$iterm isOutputSignal]} {
+        set kind [expr {[string match PAD* [[$inst getMaster] getType]] ? "pad_load" : "load"}]
         foreach load [$net getITerms] {
           if {[diode_core_master [[$load getInst] getMaster]] && [$load isInputSignal] && ![$load isOutputSignal]} {
-            lappend targets [list load $load]
+            lappend targets [list $kind $load]
           }
         }
       }
@@ -206,7 +208,7 @@ proc macro_diodes {label kinds status} {
     }
   }
 
-  set counts [dict create input 0 load 0 placed 0 present 0]
+  set counts [dict create input 0 load 0 pad_load 0 placed 0 present 0]
   set worst 0.0
   foreach target [diode_targets $block] {
     lassign $target kind iterm
@@ -237,9 +239,9 @@ proc macro_diodes {label kinds status} {
     set worst [expr {max($worst, hypot($cell_x + $width / 2.0 - $x, $cell_y - $y) / $dbu)}]
     dict incr counts placed
   }
-  puts [format "%s: %d block inputs, %d loads of block outputs, %d diodes already beside, %d placed (%s), farthest %.1f um" \
-    $label [dict get $counts input] [dict get $counts load] [dict get $counts present] [dict get $counts placed] \
-    $status $worst]
+  puts [format "%s: %d block inputs, %d loads of SRAM and AFE outputs, %d loads of pads, %d diodes already beside, %d placed (%s), farthest %.1f um" \
+    $label [dict get $counts input] [dict get $counts load] [dict get $counts pad_load] [dict get $counts present] \
+    [dict get $counts placed] $status $worst]
   return [dict get $counts placed]
 }
 
