@@ -715,10 +715,10 @@ Saturation mark
 
 A mutant that opens the saturation window of ``dre_lookahead`` only when both
 gain paths saturate in the FIR rounding (``sat_mark[c] = fir_sat[c] &
-fir_sat[c + 4]`` in place of ``|``) passed all twelve bench runs. In each of
-them a path saturates only after its CIC words have crossed ``CLIP_LEVEL``,
-and the window of that CIC mark covers the missing saturation window; the
-model with the same change gives the same expected words in all twelve.
+fir_sat[c + 4]`` in place of ``|``) passes twelve of the thirteen bench runs.
+In those twelve a path saturates only after its CIC words have crossed
+``CLIP_LEVEL``, and the window of that CIC mark covers the saturation window,
+so the model with the same change gives the same expected words.
 
 Bench ``test=sat_one_path`` shows it. It sets ``CLIP_LEVEL`` to 0xFFFFFF,
 above the largest CIC magnitude (0x800000), so no CIC mark is made, and holds

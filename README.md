@@ -208,6 +208,9 @@ module (`$PYTHON_EXE`), Netgen, and Python 3.11 (standard library only).
 | `make final`, `make eco` | the flow to the routed database, then the ECO stage (variant `eco`) |
 | `make gds` | the finished GDS with AFE abstract, seal ring and fill, in `build/gds` |
 | `make gds_density` | the kit's density rules on the finished GDS |
+| `make antenna_strict`, `make antenna_strict_fault` | the kit's antenna deck, edited at run time to count a diode or driver only from the metal level that joins it, on the finished GDS; the fault target plants a gate whose diode joins only through Metal2 and expects `Ant.b_Metal1` (`runs/antenna_strict.rst`) |
+| `make drc_recommended`, `make drc_recommended_fault` | the kit's whole DRC deck with its recommended rules (TM2.bR among them) on the finished GDS, density aside; the fault target plants a TM2.bR spacing |
+| `make layout_faults` | both fault targets above (in `ci-flow`) |
 | `make views` | the hand-off views in `build/handoff` (below) |
 | `make check_views`, `make check_views_fault` | loads every view once in the tool that uses it and checks the corner order of the timing models; the fault target breaks four views in a copy |
 | `make report_clocks` | own clock-tree report: skew, insertion delay, stages by arm and tap, SRAM offsets, clock buffers beside the keep-out |
