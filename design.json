@@ -63,8 +63,7 @@
       "+test=quiet_lms",
       "+test=step_neg",
       "+test=lms_20k",
-      "+test=settings",
-      "+test=sat_one_path"
+      "+test=settings"
     ]
   },
   "spec": "doc/plan.rst",

@@ -78,6 +78,14 @@ reason = "board load of 10 pF on every digital output, above the pad's own capac
 name = ["afe_inp", "afe_inn", "afe_refp", "afe_refn", "afe_vcm", "afe_avdd", "afe_avss"]
 reason = "analog inputs, references and supplies of the AFE, wired through analog pads to the macro with no digital timing"
 
+# EXTRA BENCH RUNS
+# The bench has twelve runs at most, so the saturation-mark case runs as an extra bench
+# of the same testbench, for the mutants and coverage.
+[[extra_bench]]
+top = "dre_chip_tb"
+files = ["tb/dre_tb_pkg.sv", "tb/dre_chip_tb.sv"]
+plusargs = ["+test=sat_one_path"]
+
 # POWER
 # The workload run is the power virus. Its power is averaged from the first segment on,
 # after reset and register set-up.
