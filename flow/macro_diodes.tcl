@@ -235,7 +235,11 @@ proc macro_diodes {label kinds status} {
     $diode setOrient $orient
     $diode setLocation $cell_x $cell_y
     $diode setPlacementStatus $status
+    # The ECO holds the input pads' nets dont-touch against buffering, which a diode is not.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $held
     set worst [expr {max($worst, hypot($cell_x + $width / 2.0 - $x, $cell_y - $y) / $dbu)}]
     dict incr counts placed
   }
