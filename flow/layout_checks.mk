@@ -13,13 +13,21 @@ KIT_DRC_VERDICT = --verdict "KLayout DRC Check Passed" --verdict "KLayout DRC Ch
 
 # RECOMMENDED RULES
 # The kit's whole deck with its recommended rules, antenna and density aside (density
-# runs in gds_density, antennas below).
+# runs in gds_density, antennas below). Pad.fR, the recommended 7 um metal exit from a
+# bond-pad opening, is a listed miss: the IO cells' own metal under the kit's bond pads
+# gives 947 markers, which sign-off's drc does not count either. So is metal1_pin_Offgrid
+# inside the kit's SRAMs (512 a 256x32, 768 a 256x48), which sign-off's drc does not
+# look into. Any other count of either fails.
+PAD_EXIT_MARKERS ?= 947
+SRAM_PIN_GRID_MARKERS ?= 5632
 drc_recommended: $(CHIP_GDS)
 	rm -rf $(LAYOUT_CHECK_DIR)/drc
 	mkdir -p $(LAYOUT_CHECK_DIR)
 	$(PYTHON_EXE) $(KIT_DRC_DIR)/run_drc.py --path=$(CHIP_GDS) --topcell=dre_chip --no_density \
 	  --mp=$(DRC_PARTS) --run_dir=$(LAYOUT_CHECK_DIR)/drc > $(LAYOUT_CHECK_DIR)/drc.log 2>&1 || true
-	$(LYRDB_COUNT) --label drc_recommended $(KIT_DRC_VERDICT) --log $(LAYOUT_CHECK_DIR)/drc.log $(LAYOUT_CHECK_DIR)/drc
+	$(LYRDB_COUNT) --label drc_recommended $(KIT_DRC_VERDICT) --known Pad.fR=$(PAD_EXIT_MARKERS) \
+	  --known metal1_pin_Offgrid=$(SRAM_PIN_GRID_MARKERS) \
+	  --log $(LAYOUT_CHECK_DIR)/drc.log $(LAYOUT_CHECK_DIR)/drc
 
 # A 3 um TopMetal2 line 4 um beside a 10 um one over 80 um breaks TM2.bR only.
 drc_recommended_fault: $(LAYOUT_CHECK_DIR)/faults/topmetal2_space.gds

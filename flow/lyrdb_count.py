@@ -27,6 +27,8 @@ def main():
     parser.add_argument('--log', help='run log that must hold one of the --verdict lines')
     parser.add_argument('--verdict', action='append', default=[])
     parser.add_argument('--expect', help='a planted fault: pass only when this rule has markers')
+    parser.add_argument('--known', action='append', default=[], metavar='PREFIX=COUNT',
+                        help='a listed miss: the rules that start with PREFIX must hold exactly COUNT markers together')
     args = parser.parse_args()
 
     if args.log:
@@ -50,7 +52,21 @@ def main():
 
     for category, count in sorted(counts.items()):
         print(f'{args.label}: {count} of {category}')
-    total = sum(counts.values())
+    known = {}
+    for entry in args.known:
+        prefix, _, count = entry.partition('=')
+        if not prefix or not count.isdigit():
+            print(f'{args.label}: FAIL cannot read --known {entry}')
+            return 1
+        known[prefix] = int(count)
+    for prefix, count in known.items():
+        found = sum(number for category, number in counts.items() if category.startswith(prefix))
+        if found != count:
+            print(f'{args.label}: FAIL {found} markers of {prefix}*, the listed miss has {count}')
+            return 1
+        print(f'{args.label}: {found} markers of {prefix}* as listed (a known miss)')
+    total = sum(number for category, number in counts.items()
+                if not any(category.startswith(prefix) for prefix in known))
     if args.expect:
         if counts[args.expect] > 0:
             print(f'{args.label}: PASS the planted fault is reported ({counts[args.expect]} of {args.expect})')
@@ -58,9 +74,9 @@ def main():
         print(f'{args.label}: FAIL the planted fault is not reported as {args.expect}')
         return 1
     if total:
-        print(f'{args.label}: FAIL {total} markers in {len(counts)} rules')
+        print(f'{args.label}: FAIL {total} markers beyond the listed misses')
         return 1
-    print(f'{args.label}: PASS 0 markers in {", ".join(os.path.basename(path) for path in paths)}')
+    print(f'{args.label}: PASS 0 markers beyond the listed misses in {len(paths)} report databases')
     return 0
 
 

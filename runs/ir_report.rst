@@ -3,8 +3,8 @@ Static IR drop at the power-virus load
 
 This file is written by ``flow/ir_report.py`` (``make ir_report``) from the sign-off solve in
 ``build/signoff/dre_chip/ir`` and the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 336172c66903, the one that
-sign-off ran on), with the repository at commit fb5a133. Edit the script, not this file.
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 28cb6424cf84, the one that
+sign-off ran on), with the repository at commit fadb776. Edit the script, not this file.
 
 The solve
 ---------
@@ -12,8 +12,8 @@ The solve
 Sign-off's ``ir`` check solves each core rail as a resistive network with OpenROAD's PSM. The load
 is each instance's average power on the power-virus workload (run ``test=workload``, mode ``func``)
 from the sign-off power analysis at the ``typ_1p20V_25C`` corner with extracted parasitics. The chip
-draws 25.1 mW there, of which the pads take 1.80 mW. The pads' own current is left out, so each rail
-carries 23.3 mW at 1.2 V (19.4 mA). Each rail is fed at the bond pads of its six supply pads, on
+draws 25.2 mW there, of which the pads take 1.80 mW. The pads' own current is left out, so each rail
+carries 23.4 mW at 1.2 V (19.5 mA). Each rail is fed at the bond pads of its six supply pads, on
 TopMetal2, from ideal sources. Layer and via resistances are the kit's.
 
 A static solve is linear in the load current, so every drop at 1.25 times the power-virus power is
@@ -32,19 +32,19 @@ same rails. Where a filler and a cell that draws current drop the same, the cell
      - limit
      - where
    * - VDD
-     - 150,112
-     - 2.61 mV (0.218%)
-     - 3.27 mV (0.272%)
+     - 151,867
+     - 2.78 mV (0.232%)
+     - 3.48 mV (0.290%)
      - 2.0%
-     - ``clk_branch_000010_1`` (sg13g2_buf_16) at (713, 526), west arm, south end
+     - ``clkbuf_1_1__f_clk_branch_000111_1_net_regs`` (sg13g2_buf_4) at (756, 813), west arm, south end
    * - VSS
-     - 150,103
-     - 2.57 mV (0.214%)
-     - 3.22 mV (0.268%)
+     - 151,858
+     - 2.77 mV (0.231%)
+     - 3.47 mV (0.289%)
      - 2.0%
-     - ``clkdelay_141`` (sg13g2_buf_2) at (645, 507), west arm, south end
+     - ``clkdelay_272`` (sg13g2_buf_2) at (782, 1,013), west arm, north part
 
-The solver's own logs give 2.61 mV on VDD and 2.57 mV on VSS as the worst drops.
+The solver's own logs give 2.78 mV on VDD and 2.77 mV on VSS as the worst drops.
 
 By region
 ---------
@@ -64,34 +64,34 @@ of the L above the keep-out and outside the zone. Each figure is the worst termi
      - VSS
      - where
    * - inner corner
-     - 0.246%
-     - ``u_core/u_fir/wire16861`` (sg13g2_buf_8) at (806, 1,048)
-     - 0.250%
-     - ``clk_branch_010010_1`` (sg13g2_buf_16) at (838, 1,044)
+     - 0.225%
+     - ``u_core/u_regs/_2090_`` (sg13g2_o21ai_1) at (802, 1,017)
+     - 0.289%
+     - ``FILLER_172_918`` (sg13g2_fill_8) at (803, 1,013)
    * - west arm, south end
-     - 0.272%
-     - ``clk_branch_000010_1`` (sg13g2_buf_16) at (713, 526)
-     - 0.268%
-     - ``clkdelay_141`` (sg13g2_buf_2) at (645, 507)
+     - 0.290%
+     - ``clkbuf_1_1__f_clk_branch_000111_1_net_regs`` (sg13g2_buf_4) at (756, 813)
+     - 0.269%
+     - ``clkdelay_131`` (sg13g2_buf_2) at (622, 604)
    * - west arm, north part
-     - 0.246%
-     - ``u_core/u_regs/fetch_flight$_DFFE_PN0P_`` (sg13g2_sdfrbpq_1) at (792, 1,048)
-     - 0.248%
-     - ``u_core/u_regs/coef_rd_req$_DFFE_PN0P_`` (sg13g2_sdfrbpq_1) at (799, 1,043)
+     - 0.232%
+     - ``clkdelay_29`` (sg13g2_buf_2) at (782, 1,017)
+     - 0.289%
+     - ``clkdelay_272`` (sg13g2_buf_2) at (782, 1,013)
    * - north arm
-     - 0.094%
-     - ``FILLER_297_2748`` (sg13g2_fill_8) at (1,681, 1,486)
-     - 0.088%
-     - ``clk_branch_111110_1`` (sg13g2_buf_16) at (1,395, 1,882)
+     - 0.113%
+     - ``FILLER_338_2747`` (sg13g2_fill_8) at (1,680, 1,644)
+     - 0.095%
+     - ``u_core/u_clocks/u_bclk_mux/mux`` (sg13g2_mux2_2) at (1,689, 1,641)
    * - AFE supply pins
-     - 0.177%
+     - 0.176%
      - ``u_afe`` (dre_afe) at (1,310, 361)
-     - 0.152%
+     - 0.183%
      - ``u_afe`` (dre_afe) at (1,290, 361)
    * - pad ring
      - 0.019%
      - ``pad_vss_0`` (sg13g2_IOPadVss) at (294, 1,509)
-     - 0.030%
+     - 0.028%
      - ``IO_FILL_IO_WEST_8_45`` (sg13g2_Filler200) at (304, 1,342)
 
 SRAM supply pins
@@ -110,55 +110,55 @@ is not in the model. Figures at 1.25x.
      - VSS!
      - stripes (VDD!, VDDARRAY!, VSS!)
    * - ``u_core/coef/macro``
-     - 0.229%
-     - 0.207%
-     - 0.242%
+     - 0.227%
+     - 0.205%
+     - 0.234%
      - 36 / 32 / 36
    * - ``u_core/hist0/macro``
-     - 0.212%
      - 0.209%
-     - 0.210%
+     - 0.206%
+     - 0.207%
      - 36 / 32 / 36
    * - ``u_core/hist1/macro``
-     - 0.179%
-     - 0.176%
-     - 0.169%
+     - 0.175%
+     - 0.172%
+     - 0.163%
      - 36 / 32 / 36
    * - ``u_core/hist2/macro``
-     - 0.224%
-     - 0.224%
-     - 0.236%
+     - 0.222%
+     - 0.222%
+     - 0.221%
      - 36 / 32 / 36
    * - ``u_core/hist3/macro``
-     - 0.191%
-     - 0.191%
+     - 0.189%
      - 0.188%
+     - 0.181%
      - 36 / 32 / 36
    * - ``u_core/look0/macro``
-     - 0.036%
-     - 0.026%
      - 0.037%
+     - 0.027%
+     - 0.039%
      - 52 / 48 / 52
    * - ``u_core/look1/macro``
-     - 0.082%
-     - 0.077%
-     - 0.050%
+     - 0.083%
+     - 0.078%
+     - 0.051%
      - 52 / 48 / 52
    * - ``u_core/look2/macro``
      - 0.038%
      - 0.029%
-     - 0.036%
+     - 0.037%
      - 52 / 48 / 52
    * - ``u_core/look3/macro``
-     - 0.079%
-     - 0.079%
-     - 0.072%
+     - 0.081%
+     - 0.081%
+     - 0.073%
      - 52 / 48 / 52
 
 Clock cells
 -----------
 
-The database holds 2,408 cells that drive a clock net: tree buffers, clock gates, muxes and
+The database holds 2,386 cells that drive a clock net: tree buffers, clock gates, muxes and
 inverters. The clock pads are left out, as their current is.
 
 .. list-table::
@@ -169,13 +169,13 @@ inverters. The clock pads are left out, as their current is.
      - limit
      - where
    * - VDD
-     - 0.272%
+     - 0.290%
      - 1.5%
-     - ``clk_branch_000010_1`` (sg13g2_buf_16) at (713, 526)
+     - ``clkbuf_1_1__f_clk_branch_000111_1_net_regs`` (sg13g2_buf_4) at (756, 813)
    * - VSS
-     - 0.268%
+     - 0.289%
      - 1.5%
-     - ``clkdelay_141`` (sg13g2_buf_2) at (645, 507)
+     - ``clkdelay_272`` (sg13g2_buf_2) at (782, 1,013)
 
 Maps
 ----
@@ -217,16 +217,16 @@ matter here.
      - 1.36
      - 0.90
      - 1.22
-     - 0.333%
-     - 0.328%
+     - 0.354%
+     - 0.353%
    * - fast
      - 0.77
      - 1.10
-     - 0.85
-     - 0.230%
-     - 0.227%
+     - 0.84
+     - 0.245%
+     - 0.244%
 
-The slow corner comes to 1.22 times the typical drop, still 6.0 times inside the 2.0% limit. The
+The slow corner comes to 1.22 times the typical drop, still 5.6 times inside the 2.0% limit. The
 fast corner draws more current through colder metal and drops less. These corner figures are
 estimates, not solves.
 
@@ -241,7 +241,7 @@ Left out and estimated
 - Dynamic drop. The load is the workload's average power, so current peaks at clock edges and the
   charge held in decoupling and well capacitance are not modelled.
 - The SRAMs' grids inside each macro, as above.
-- The AFE's digital supply current (0.0023 mW) comes from its abstract Liberty view, which is an
+- The AFE's digital supply current (0.0015 mW) comes from its abstract Liberty view, which is an
   estimate until the AFE has a characterized one.
 - Power, and so current, comes from typical-corner models only. The other corners are scaled from it
   as above.

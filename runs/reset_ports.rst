@@ -142,3 +142,14 @@ The toggles leave their reset at most 4.19 + 2 x 7.398 + 4.01 + 0.27 =
 ``doc/interface.rst`` requires of the host. The path to the toggles now
 carries two hold buffers that the ECO placed (``hold15757``, 0.63 ns, and
 ``hold15758``, 0.67 ns), 0.58 ns more than the one of release 1.3.
+
+Lead time after rst_n on the release 1.5 layout
+-----------------------------------------------
+
+``make lead_time`` on the release 1.5 database (``fadb776``, same RTL):
+``rst_n`` to the worst SPI reset pin 6.33 ns, ``rst_n`` to the reset
+synchronizer 4.38 ns, ``stage2`` to the ``wr_toggle`` reset pin 4.31 ns with
+0.30 ns recovery (two ECO hold buffers, ``hold15574`` and ``hold15575``),
+``spi_sclk`` latency 1.28 to 1.51 ns. The toggles leave their reset at most
+4.38 + 2 x 7.398 + 4.31 + 0.30 = 23.8 ns after ``rst_n`` rises at the pin,
+against 30 ns.

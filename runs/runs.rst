@@ -203,3 +203,12 @@ Runs
      - 0
      - 0 markers
      - 25.1 mW, 834,930 um2 cells, L 52.5%
+   * - ``release_1.5`` release run (``closure.rst``, ``antenna_strict.rst``)
+     - ``make all`` in the working checkout (flow ``12af651``, ECO ``7df2924``), ECO, GDS and views 3,323 s; sign-off stage at ``fadb776`` 5,128 s
+     - SIGNOFF OPEN: ``routing`` open on its ``tool:`` row only, 29 passed; every own report passes; ``antenna_strict`` 0 markers
+     - +0.428 (``func`` slow); slack 42 of 42; +0.261 at the IR derate
+     - 0.000
+     - +0.069 (fast); +0.061 at the IR derate
+     - 0
+     - 0 markers
+     - 25.2 mW, 843,215 um2 cells, L 52.8%

@@ -2,8 +2,8 @@ Interface timing
 ================
 
 This file is written by ``flow/targets_table.py`` (``make report_targets``) from the database
-``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 336172c66903) with the parasitics of its sign-off run in
-``build/signoff/dre_chip``, with the repository at commit fb5a133. Edit the scripts, not
+``build/orfs/results/ihp-sg13g2/dre_chip/eco/6_final.odb`` (SHA-256 28cb6424cf84) with the parasitics of its sign-off run in
+``build/signoff/dre_chip``, with the repository at commit fadb776. Edit the scripts, not
 this file.
 
 Each mode is timed with its own SDC as sign-off times it: the kit Liberty of the corner, propagated
@@ -50,39 +50,39 @@ Results
      - ``shift`` setup, slow (ns)
      - ``shift`` hold, fast (ns)
    * - AFE inputs
-     - +77.268
-     - +81.446
+     - +77.124
+     - +81.521
      - not timed, ``u_afe/mclk`` at 0
      - not timed, ``u_afe/mclk`` at 0
    * - AFE outputs
-     - +76.999
-     - +81.395
+     - +76.965
+     - +81.354
      - not timed, ``u_afe/mclk`` at 0
      - not timed, ``u_afe/mclk`` at 0
    * - SPI inputs
-     - +1.127
-     - +25.313
-     - +27.143
-     - +0.237
+     - +1.233
+     - +25.147
+     - +27.345
+     - +0.143
    * - SPI output
-     - +17.685
-     - +2.481
-     - +20.563
-     - +2.917
+     - +17.778
+     - +2.443
+     - +20.549
+     - +2.932
    * - TDM outputs
-     - +6.486
-     - +36.704
-     - +1.061
-     - +22.787
+     - +6.327
+     - +36.707
+     - +0.981
+     - +22.743
    * - whole design (not judged)
-     - +0.422
+     - +0.428
      - +0.069
-     - +1.061
+     - +0.981
      - +0.069
    * - sign-off's ``slack``
-     - +0.422
+     - +0.428
      - +0.069
-     - +1.061
+     - +0.981
      - +0.069
    * - clock uncertainty
      - 0.220
@@ -109,97 +109,97 @@ Worst endpoints
      - clocks
    * - ``func`` setup
      - AFE inputs
-     - +77.268
-     - ``u_core/u_afe_port/afe_enable[3]$_DFF_NN0_/Q``
-     - ``u_afe/enable[3]``
+     - +77.124
+     - ``u_core/u_afe_port/afe_enable[5]$_DFF_NN0_/Q``
+     - ``u_afe/enable[5]``
      - mod_clk to mod_clk
    * - ``func`` setup
      - AFE outputs
-     - +76.999
-     - ``u_afe/data_low[11]``
-     - ``u_core/u_afe_port/afe_word[27]$_DFF_NN0_/D``
+     - +76.965
+     - ``u_afe/data_low[13]``
+     - ``u_core/u_afe_port/afe_word[29]$_DFF_NN0_/D``
      - mod_clk to mod_clk
    * - ``func`` setup
      - SPI inputs
-     - +1.127
+     - +1.233
      - ``spi_mosi``
      - ``u_core/u_spi/rd_hold_addr[0]$_SDFFE_PN0P_/D``
      - spi_sclk to spi_sclk
    * - ``func`` setup
      - SPI output
-     - +17.685
+     - +17.778
      - ``u_core/u_spi/ignore$_DFFE_PN1N_/Q``
      - ``spi_miso``
      - spi_sclk to spi_sclk
    * - ``func`` setup
      - TDM outputs
-     - +6.486
-     - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
-     - ``tdm_data``
+     - +6.327
+     - ``u_core/u_tdm/tdm_ovl[1]$_DFFE_NN0P_/Q``
+     - ``tdm_ovl[1]``
      - bclk to tdm_bclk
    * - ``func`` hold
      - AFE inputs
-     - +81.446
-     - ``u_core/u_afe_port/afe_enable[5]$_DFF_NN0_/Q``
-     - ``u_afe/enable[5]``
+     - +81.521
+     - ``u_core/u_afe_port/afe_reset$_DFF_NN1_/Q``
+     - ``u_afe/reset``
      - mod_clk to mod_clk
    * - ``func`` hold
      - AFE outputs
-     - +81.395
-     - ``u_afe/data_high[6]``
-     - ``u_core/u_afe_port/afe_word[6]$_DFF_NN0_/D``
+     - +81.354
+     - ``u_afe/data_low[0]``
+     - ``u_core/u_afe_port/afe_word[16]$_DFF_NN0_/D``
      - mod_clk to mod_clk
    * - ``func`` hold
      - SPI inputs
-     - +25.313
+     - +25.147
      - ``spi_cs_n``
-     - ``u_core/u_spi/shift_in[13]$_DFF_PN0_/RESET_B``
+     - ``u_core/u_spi/shift_in[0]$_DFF_PN0_/RESET_B``
      - spi_sclk to spi_sclk
    * - ``func`` hold
      - SPI output
-     - +2.481
+     - +2.443
      - ``u_core/u_spi/miso_q$_DFF_PN0_/Q``
      - ``spi_miso``
      - spi_sclk to spi_sclk
    * - ``func`` hold
      - TDM outputs
-     - +36.704
+     - +36.707
      - ``u_core/u_tdm/tdm_ovl[0]$_DFFE_NN0P_/Q``
      - ``tdm_ovl[0]``
      - bclk to tdm_bclk
    * - ``shift`` setup
      - SPI inputs
-     - +27.143
+     - +27.345
      - ``spi_mosi``
      - ``u_core/u_spi/rd_hold_addr[0]$_SDFFE_PN0P_/D``
      - clk to clk
    * - ``shift`` setup
      - SPI output
-     - +20.563
+     - +20.549
      - ``u_core/u_spi/ignore$_DFFE_PN1N_/Q``
      - ``spi_miso``
      - clk to clk
    * - ``shift`` setup
      - TDM outputs
-     - +1.061
-     - ``u_core/u_tdm/tdm_data$_DFF_NN0_/Q``
-     - ``tdm_data``
+     - +0.981
+     - ``u_core/u_tdm/tdm_ovl[1]$_DFFE_NN0P_/Q``
+     - ``tdm_ovl[1]``
      - clk to clk
    * - ``shift`` hold
      - SPI inputs
-     - +0.237
+     - +0.143
      - ``spi_mosi``
      - ``u_core/u_spi/shift_in[0]$_DFF_PN0_/D``
      - clk to clk
    * - ``shift`` hold
      - SPI output
-     - +2.917
+     - +2.932
      - ``u_core/u_spi/miso_q$_DFF_PN0_/Q``
      - ``spi_miso``
      - clk to clk
    * - ``shift`` hold
      - TDM outputs
-     - +22.787
+     - +22.743
      - ``u_core/u_tdm/tdm_ovl[0]$_DFFE_NN0P_/Q``
      - ``tdm_ovl[0]``
      - clk to clk
