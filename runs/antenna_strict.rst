@@ -81,7 +81,7 @@ that must be reported.
    * - ``drc_recommended``
      - no verdict: 37 report databases done, 0 ``TM2.bR``, 947 ``Pad.fR``
        and 5,632 ``metal1_pin_Offgrid`` (both listed misses); the
-       ``sg13g2_maximal`` deck stopped unfinished after 2 h 20 min
+       ``sg13g2_maximal`` deck stopped unfinished after 2 h 48 min
      - 1 ``TM2.bR`` (a 3 um line 4 um beside a 10 um one over 80 um)
 
 The two listed misses lie in the kit's cells: ``Pad.fR`` (the recommended

@@ -194,7 +194,7 @@ sign-off command does not show):
   databases (the kit's deck table by table with recommended rules, angle and off-grid
   checks) finished with no marker beyond the two listed misses above, and 0
   of TM2.bR, but the kit's extra-rules deck (`sg13g2_maximal`) was still
-  running after 2 h 20 min and was stopped with the session. It is not
+  running after 2 h 48 min and was stopped with the session. It is not
   counted as a pass.
 
 Figures on the AFE, the SRAMs' typical-only views and the IR solve are
