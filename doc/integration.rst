@@ -15,7 +15,7 @@ Hand-off views
 ``make views`` writes the views into ``build/handoff`` from the final
 database. ``make check_views`` loads each of them once in the tool that uses
 it and fails when a tool reports an error or the views disagree. The results
-on the current views are in ``runs/views_load.rst``.
+on the release 1.5 views are in ``runs/views_load.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +262,8 @@ The memory BIST runs over SPI in operation mode:
      - ``look0`` to ``look3``
      - RM_IHPSG13_1P_256x48_c2_bm_bist
 
-The sequence has been simulated on the routed netlist with one stuck cell
-planted, which BIST reported (``runs/bist_final.rst``).
+The sequence has been simulated on the release 1.5 routed netlist with one
+stuck cell planted, which BIST reported (``runs/bist_final.rst``).
 
 Power, IR drop and timing
 -------------------------
@@ -290,40 +290,42 @@ slow corner and 0.88 at the fast one. There is no crosstalk delay analysis.
    * - figure
      - value
    * - power, workload, typical corner
-     - 25.1 mW
+     - 25.19 mW
    * - static IR drop VDD, 1x / 1.25x
-     - 0.218% (2.61 mV) / 0.272%
+     - 0.232% (2.78 mV) / 0.290%
    * - static IR drop VSS, 1x / 1.25x
-     - 0.214% (2.57 mV) / 0.268%
+     - 0.231% (2.77 mV) / 0.289%
    * - IR drop at clock-tree cells, 1.25x
-     - 0.272%
+     - 0.290%
    * - setup WNS, ``func``, slow / typical / fast
-     - +0.422 / +2.547 / +3.321 ns
+     - +0.428 / +2.610 / +3.363 ns
    * - hold WNS, ``func``, slow / typical / fast
-     - +0.214 / +0.135 / +0.069 ns
+     - +0.201 / +0.134 / +0.069 ns
    * - setup WNS, ``shift``, slow / typical / fast
-     - +1.061 / +4.402 / +6.135 ns
+     - +0.981 / +4.374 / +6.141 ns
    * - hold WNS, ``shift``, slow / typical / fast
-     - +0.214 / +0.135 / +0.069 ns
+     - +0.201 / +0.134 / +0.069 ns
    * - setup at the slow corner with the 1.25x IR drop as a derate,
        ``func`` / ``shift``
-     - +0.263 / +0.894 ns
+     - +0.261 / +0.798 ns
    * - hold at the fast corner with the IR derate, ``func`` / ``shift``
-     - +0.062 / +0.062 ns
+     - +0.061 / +0.061 ns
    * - ``clk`` insertion delay / register skew, slow corner
-     - 2.763 / 0.422 ns
+     - 2.845 / 0.473 ns
    * - DRC
      - clean (the kit's 947 bond-pad markers not counted)
 
-Every figure comes from the release 1.4 run (``runs/closure.rst``, "Release
-1.4: the release run"): signoff's ``power``, ``ir``, ``slack`` and ``drc``,
-and the own reports ``make report_ir``, ``make sta_ir`` and ``make
-report_clocks``. That run ends SIGNOFF OPEN on the bond-pad row of
-``routing`` only. With the IR derate every mode
-keeps positive slack; the tightest path is ``hist3``'s read data into the
-BIST compare at the slow corner. In shift mode the worst paths at the slow
-corner are the TDM outputs with 10 pF (+1.061 ns), which the tester strobes
-10 ns before the next 40 ns edge.
+Every figure comes from the release 1.5 run (commit ``fadb776``,
+``runs/closure.rst``, "Release 1.5: the release run"): signoff's ``power``,
+``ir``, ``slack`` and ``drc``, and the own reports ``make report_ir``,
+``make sta_ir`` and ``make report_clocks_final``. That run ends SIGNOFF OPEN
+on the bond-pad row of ``routing`` only. With the IR derate every mode keeps
+positive slack. The tightest setup path is the register read of an LMS weight
+(``u_regs/lms_sel_weight`` to ``u_regs/rd_data``) at the slow corner, the
+tightest hold path the FIR's history address into ``hist0`` at the fast
+corner. In shift mode the worst paths at the slow corner are the TDM outputs
+with 10 pF (+0.981 ns), which the tester strobes 10 ns before the next 40 ns
+edge.
 
 Noise measures around the AFE
 -----------------------------
@@ -340,9 +342,9 @@ Noise measures around the AFE
 * The analog pads face their AFE pins, so each analog wire runs straight
   across the 40 um gap between pad and macro.
 * Clock buffers are no denser next to the keep-out than elsewhere. In the
-  release 1.4 run the tree has 2,300 buffers, 884 per mm2 over the L and 496
-  per mm2 within 100 um of the keep-out, none on it (``make report_clocks``
-  fails above twice the average).
+  release 1.5 run the tree has 2,278 buffers, 876 per mm2 over the L and 496
+  per mm2 within 100 um of the keep-out, none on it (``make
+  report_clocks_final``, which fails above twice the average).
 * ``mclk`` is the only clock that enters the AFE, and it is held low in test
   mode.
 

@@ -85,6 +85,16 @@ BIST_SEED=2`` on the same build and was not repeated. The build took 11 min 44 s
 each run about 40 s for 33 us of chip time. A missing netlist ends the target
 with ``BIST ERROR could not run`` and exit 2.
 
+Release 1.5
+-----------
+
+``make bist_final`` ran again on the release 1.5 netlist (release run at
+``fadb776``, beside its sign-off stage, 1,928 s) and ended with the same
+``BIST_RESULT`` values (0x03FE00 clean, 0x03FE80 planted) and verdict::
+
+    planted: BIST FAIL 1 of 9 SRAMs
+    BIST CHECK PASS nine SRAMs pass on 6_final.v, and look2 word 77 bit 40 stuck at 0 is reported
+
 Release 1.4
 -----------
 

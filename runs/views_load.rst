@@ -2,36 +2,37 @@ Hand-off views loaded in their tools
 ====================================
 
 Each view of ``build/handoff``, written by ``make views`` from the final
-database of the release 1.2 run (fresh clone at commit ``1e4f428``,
-``runs/closure.rst``, "Release 1.2: the release run"), was loaded once in the
-tool that uses it, with ``flow/check_views.py`` (``make check_views``, one of
-the own reports of ``make signoff``). The pad order is written by
-``make views`` from the database (``flow/pad_order.tcl``). Release 1.1's
-record of the same check gave 17 arc sets a model, 322 drivers without
-parasitics and setup at slow +0.379 / +1.207 ns (``func`` / ``shift``).
+database of the release 1.5 run (commit ``fadb776``, ``runs/closure.rst``,
+"Release 1.5: the release run"), was loaded once in the tool that uses it,
+with ``flow/check_views.py`` (``make check_views``, one of the own reports of
+``make signoff``). The pad order is written by ``make views`` from the
+database (``flow/pad_order.tcl``). The lines below are that run's
+``build/check_views/check_views.txt``, with the views folder's path shortened
+to ``.../handoff``.
 
 .. code-block:: text
 
    dre_chip.lef             OpenROAD  pass  macro dre_chip class BLOCK size 2640.000 x 2640.000 um, 43 signal pins, supply pins IOVDD IOVSS VDD VSS, 7 obstructions
-   dre_chip_slow_func.lib   OpenSTA   pass  dre_chip_slow_func.lib cell dre_chip, 57 pins, 19 arc sets; 2 x warning: Warning 1212: dre_chip_slow_func.lib line 250, timing group from output port.
-   dre_chip_typ_func.lib    OpenSTA   pass  dre_chip_typ_func.lib cell dre_chip, 57 pins, 19 arc sets; 2 x warning: Warning 1212: dre_chip_typ_func.lib line 250, timing group from output port.
-   dre_chip_fast_func.lib   OpenSTA   pass  dre_chip_fast_func.lib cell dre_chip, 57 pins, 19 arc sets; 2 x warning: Warning 1212: dre_chip_fast_func.lib line 250, timing group from output port.
-   slow func                OpenSTA   pass  setup WNS 0.408 ns, TNS 0.000 ns, hold WNS 0.199 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 21 output ports missing set_output_delay; check_setup: 104 register/latch pins with multiple clocks; check_setup: 21 unconstrained endpoints
-   slow shift               OpenSTA   pass  setup WNS 1.132 ns, TNS 0.000 ns, hold WNS 0.198 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 20 output ports missing set_output_delay; check_setup: 52 unconstrained endpoints
-   typ func                 OpenSTA   pass  setup WNS 2.578 ns, TNS 0.000 ns, hold WNS 0.127 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 21 output ports missing set_output_delay; check_setup: 104 register/latch pins with multiple clocks; check_setup: 21 unconstrained endpoints
-   typ shift                OpenSTA   pass  setup WNS 4.458 ns, TNS 0.000 ns, hold WNS 0.127 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 20 output ports missing set_output_delay; check_setup: 52 unconstrained endpoints
-   fast func                OpenSTA   pass  setup WNS 3.346 ns, TNS 0.000 ns, hold WNS 0.054 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 21 output ports missing set_output_delay; check_setup: 104 register/latch pins with multiple clocks; check_setup: 21 unconstrained endpoints
-   fast shift               OpenSTA   pass  setup WNS 6.188 ns, TNS 0.000 ns, hold WNS 0.054 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 20 output ports missing set_output_delay; check_setup: 52 unconstrained endpoints
+   dre_chip_slow_func.lib   OpenSTA   pass  dre_chip_slow_func.lib cell dre_chip, 57 pins, 17 arc sets; 2 x warning: Warning 1212: .../handoff/dre_chip_slow_func.lib line 250, timing group from output port.
+   dre_chip_typ_func.lib    OpenSTA   pass  dre_chip_typ_func.lib cell dre_chip, 57 pins, 17 arc sets; 2 x warning: Warning 1212: .../handoff/dre_chip_typ_func.lib line 250, timing group from output port.
+   dre_chip_fast_func.lib   OpenSTA   pass  dre_chip_fast_func.lib cell dre_chip, 57 pins, 17 arc sets; 2 x warning: Warning 1212: .../handoff/dre_chip_fast_func.lib line 250, timing group from output port.
+   slow func                OpenSTA   pass  setup WNS 0.428 ns, TNS 0.000 ns, hold WNS 0.201 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 21 output ports missing set_output_delay; check_setup: 104 register/latch pins with multiple clocks; check_setup: 21 unconstrained endpoints
+   slow shift               OpenSTA   pass  setup WNS 0.981 ns, TNS 0.000 ns, hold WNS 0.201 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 20 output ports missing set_output_delay; check_setup: 52 unconstrained endpoints
+   typ func                 OpenSTA   pass  setup WNS 2.610 ns, TNS 0.000 ns, hold WNS 0.134 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 21 output ports missing set_output_delay; check_setup: 104 register/latch pins with multiple clocks; check_setup: 21 unconstrained endpoints
+   typ shift                OpenSTA   pass  setup WNS 4.374 ns, TNS 0.000 ns, hold WNS 0.134 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 20 output ports missing set_output_delay; check_setup: 52 unconstrained endpoints
+   fast func                OpenSTA   pass  setup WNS 3.363 ns, TNS 0.000 ns, hold WNS 0.069 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 21 output ports missing set_output_delay; check_setup: 104 register/latch pins with multiple clocks; check_setup: 21 unconstrained endpoints
+   fast shift               OpenSTA   pass  setup WNS 6.141 ns, TNS 0.000 ns, hold WNS 0.069 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 20 output ports missing set_output_delay; check_setup: 52 unconstrained endpoints
    dre_chip_pg.v            Netgen    pass  146 cell definitions; placeholders for RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, bondpad_70x70, dre_afe; 0 notes on unconnected output pins; warning: Warning: netgen command 'format' use fully-qualified name '::netgen::format'; warning: Warning: netgen command 'global' use fully-qualified name '::netgen::global'; warning: Warning:  A case-insensitive file has been read and so the	verilog file must be treated case-insensitive to match.
    dre_chip.gds             KLayout   pass  top dre_chip, dbu 0.001 um, 326 cells, 66 layers, extent (0, 0) to (2640, 2640) um
    pad_order.csv            Python    pass  64 pads, 43 signals, 21 supply pads
-   model_corners            Python    pass  6 arcs ordered slow > typ > fast, e.g. spi_sclk->spi_miso rising_edge cell_fall 4.635/2.612/1.682 ns
+   model_corners            Python    pass  6 arcs ordered slow > typ > fast, e.g. spi_sclk->spi_miso rising_edge cell_fall 5.220/2.946/1.884 ns
    check_views: PASS, 14 of 14 loads clean
 
 Every timing session matches sign-off's slack figures of the same database
 to the picosecond (``runs/closure.rst``). The 63 drivers without parasitics
 are the pad-side port nets, which have no wire by nature; release 1.1's 322
 included the tree builder's dummy loads, which release 1.2 removes.
+``make check_views_fault`` (below) was not rerun on the release 1.5 views.
 
 Corner order of the timing models
 ---------------------------------
@@ -42,8 +43,9 @@ at the level above. ``flow/write_views.tcl`` writes one corner a session, and
 the item ``model_corners`` reads the clock-to-output arcs of the three models
 (first entry of ``cell_rise`` and ``cell_fall`` of each edge arc to an output)
 and wants each arc in all three and slower at slow than at typ than at fast.
-On release 1.2 the six arcs are in order, for example ``spi_miso`` from
-``spi_sclk`` at 4.635, 2.612 and 1.682 ns. The same item passed on the
+On release 1.5 the six arcs are in order, for example ``spi_miso`` from
+``spi_sclk`` at 5.220, 2.946 and 1.884 ns, and on release 1.2 at 4.635,
+2.612 and 1.682 ns. The same item passed on the
 release 1.1 views (4.524, 2.565 and 1.664 ns) and on the release 1.0 views
 (4.481, 2.530 and 1.636 ns).
 
@@ -165,6 +167,32 @@ six corner and mode sessions (setup +0.422 / +2.547 / +3.321 ns in ``func``
 at slow / typical / fast, hold down to +0.069 ns), Netgen with 146 cell
 definitions, the GDS with 326 cells, 64 pads and the corner order of the
 models. ``make check_views_fault`` was not rerun on these views.
+
+Release 1.2
+-----------
+
+The same check on the release 1.2 views (fresh clone at commit ``1e4f428``,
+``runs/closure.rst``, "Release 1.2: the release run"). Release 1.1's record
+gave 17 arc sets a model, 322 drivers without parasitics and setup at slow
++0.379 / +1.207 ns (``func`` / ``shift``).
+
+.. code-block:: text
+
+   dre_chip.lef             OpenROAD  pass  macro dre_chip class BLOCK size 2640.000 x 2640.000 um, 43 signal pins, supply pins IOVDD IOVSS VDD VSS, 7 obstructions
+   dre_chip_slow_func.lib   OpenSTA   pass  dre_chip_slow_func.lib cell dre_chip, 57 pins, 19 arc sets; 2 x warning: Warning 1212: dre_chip_slow_func.lib line 250, timing group from output port.
+   dre_chip_typ_func.lib    OpenSTA   pass  dre_chip_typ_func.lib cell dre_chip, 57 pins, 19 arc sets; 2 x warning: Warning 1212: dre_chip_typ_func.lib line 250, timing group from output port.
+   dre_chip_fast_func.lib   OpenSTA   pass  dre_chip_fast_func.lib cell dre_chip, 57 pins, 19 arc sets; 2 x warning: Warning 1212: dre_chip_fast_func.lib line 250, timing group from output port.
+   slow func                OpenSTA   pass  setup WNS 0.408 ns, TNS 0.000 ns, hold WNS 0.199 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 21 output ports missing set_output_delay; check_setup: 104 register/latch pins with multiple clocks; check_setup: 21 unconstrained endpoints
+   slow shift               OpenSTA   pass  setup WNS 1.132 ns, TNS 0.000 ns, hold WNS 0.198 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 20 output ports missing set_output_delay; check_setup: 52 unconstrained endpoints
+   typ func                 OpenSTA   pass  setup WNS 2.578 ns, TNS 0.000 ns, hold WNS 0.127 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 21 output ports missing set_output_delay; check_setup: 104 register/latch pins with multiple clocks; check_setup: 21 unconstrained endpoints
+   typ shift                OpenSTA   pass  setup WNS 4.458 ns, TNS 0.000 ns, hold WNS 0.127 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 20 output ports missing set_output_delay; check_setup: 52 unconstrained endpoints
+   fast func                OpenSTA   pass  setup WNS 3.346 ns, TNS 0.000 ns, hold WNS 0.054 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 21 output ports missing set_output_delay; check_setup: 104 register/latch pins with multiple clocks; check_setup: 21 unconstrained endpoints
+   fast shift               OpenSTA   pass  setup WNS 6.188 ns, TNS 0.000 ns, hold WNS 0.054 ns; 63 drivers without parasitics, 0 partly annotated; check_setup: 21 input ports missing set_input_delay; check_setup: 20 output ports missing set_output_delay; check_setup: 52 unconstrained endpoints
+   dre_chip_pg.v            Netgen    pass  146 cell definitions; placeholders for RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, bondpad_70x70, dre_afe; 0 notes on unconnected output pins; warning: Warning: netgen command 'format' use fully-qualified name '::netgen::format'; warning: Warning: netgen command 'global' use fully-qualified name '::netgen::global'; warning: Warning:  A case-insensitive file has been read and so the	verilog file must be treated case-insensitive to match.
+   dre_chip.gds             KLayout   pass  top dre_chip, dbu 0.001 um, 326 cells, 66 layers, extent (0, 0) to (2640, 2640) um
+   pad_order.csv            Python    pass  64 pads, 43 signals, 21 supply pads
+   model_corners            Python    pass  6 arcs ordered slow > typ > fast, e.g. spi_sclk->spi_miso rising_edge cell_fall 4.635/2.612/1.682 ns
+   check_views: PASS, 14 of 14 loads clean
 
 Not checked
 -----------
